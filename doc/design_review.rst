@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work started, and twice more as it
+changed. Each finding below names the case that fails, its severity, the fix now
+in the design (or the reason for none) and the test or run that covers it. Test
+names are bench runs (``partition:`` or ``cluster:`` followed by the run's
+plusarg) or sign-off checks.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A sender holding 128 band credits fills staging during the stagger's
+       first rotations, and the backlog of six words never drains, so every
+       later group leaves 19 cycles after its word (24 port to port).
+     - high
+     - Band credits are granted ``BAND_LOOKAHEAD`` cycles before issue, only
+       for positions whose vector words are in the window, with at most
+       ``BAND_LIMIT`` outstanding (default 6, the round trip).
+     - ``partition:workload`` and ``cluster:workload`` latency against the
+       goals, ``partition:senders``
+   * - R2
+     - Single-slot skips at ``D = 27`` while the window fills let the four
+       slots restart in one rotation, after which groups finish on consecutive
+       cycles and eight beats fall due in four cycles.
+     - high
+     - Every hold stops all slots for a whole rotation, and a job issues
+       nothing until the window holds every word of its first four row groups.
+     - ``partition:senders`` (throttled refill), the bench's five-cycle group
+       spacing check and the RTL's staging order assertion
+   * - R3
+     - Back-to-back jobs over the same rows place the second job's first word
+       on a slot that the first job still reads, so two groups take the next
+       iterate silently, and retiring stops.
+     - high
+     - Refill words go to a free-running slot pointer in arrival order, each
+       job has its own base slot, and words retire job by job.
+     - ``partition:backtoback`` at offsets of -2,000 and +2,000, the RTL's
+       live-slot assertion
+   * - R4
+     - Changing an offset of the running job, or starting the memory test
+       during a job, corrupts results with no error.
+     - medium
+     - Active and queued job sets, refusal of every write to the active set
+       and of a second start, and refusal of a test start unless every
+       partition is idle.
+     - ``partition:config``, ``cluster:apb``, ``cluster:bist``
+   * - R5
+     - After a ``clk`` reset alone, a request still high from before the reset
+       is taken as a new one and the access repeats on reset registers.
+     - medium
+     - Four-phase handshakes, the ``clk`` side acts only on a request seen low
+       since its reset, and a pending access ends with ``pslverr``.
+     - ``cluster:reset_clk``, ``cluster:reset_pclk``
+   * - R6
+     - With the whole IR budget split 1.6% and 0.8% and bump columns of one
+       net, the top grid drops about 1% more than its share.
+     - medium
+     - M8 and M9 straps of both nets across the whole bump period, sources on
+       every strap under each pad, and the split moved to 0.4% for the
+       partition and 2.0% for the top.
+     - sign-off ``ir`` at both levels with the bump sources
+   * - R7
+     - At an outline of 150 x 100 um the channels are 0 um wide and cannot
+       hold the port registers beside each partition.
+     - medium
+     - Outline window 138 to 143 by 88 to 96 um, which keeps every channel at
+       4 um or more.
+     - ``scripts/check_floorplan.tcl`` (channel widths)
+   * - R8
+     - At ``D = 27`` with offsets to 1,961, a 1,920-row job measured from its
+       first issue reaches only 3,740 multiply-accumulates per 1,000 cycles.
+     - medium
+     - Throughput is measured from the first result to the last, the warm-up
+       is reported as ``warmup_cycles``, and the workload has 3,840 rows a
+       partition.
+     - ``partition:workload``, ``cluster:workload``
+   * - R9
+     - With 4,160 rows and an offset of +2,000, the last group asks for a word
+       past the job's last value, which is never sent.
+     - low
+     - The second word is needed only when the column is not a multiple of
+       four.
+     - ``partition:lastcol`` with exactly ``W`` refill words
+   * - R10
+     - The cluster is 260 um tall and the bump rows repeat every 100 um, so a
+       cluster placed above another sits on shifted bumps.
+     - low
+     - The integration notes give the bump phase at the cluster's origin and
+       ask for clusters at multiples of 100 um in y.
+     - ``doc/integration.rst``, the bump sources of the IR run
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``rst_n`` low for four ``clk`` cycles between two ``pclk`` edges is never
+       seen by a synchronizer of ``rst_n``, so a pending access waits for an
+       acknowledge that the reset erased, and the bus hangs.
+     - medium
+     - A ``clk`` reset sets a flag that stays set until the ``pclk`` side has
+       acknowledged it, and a pending access ends with ``pslverr``.
+     - ``cluster:reset_clk`` (short reset between ``pclk`` edges)
+   * - S2
+     - With job B queued, writing job C's offsets lands in B's table with no
+       error, and B runs with C's offsets.
+     - medium
+     - Every write to the ``NEXT_`` set is refused from ``START`` until the
+       queued job becomes active.
+     - ``partition:config``, ``cluster:apb``
+   * - S3
+     - An idle partition's sender holds all 1,024 vector credits and may
+       prefetch during the memory test, whose writes then destroy the words.
+     - medium
+     - Vector words may only follow a completed ``START``, a test start is
+       refused while a job is active or queued, job starts are refused during
+       the test, and a word that arrives during the test is discarded with its
+       credit returned and ``VEC_ERROR`` set.
+     - ``partition:bist``, ``cluster:bist``
+   * - S4
+     - A band sender that answers three cycles early has its words wait in
+       staging, so groups leave in cycle 16 (21 port to port).
+     - medium
+     - The fixed latency is promised only to a sender that answers in exactly
+       ``BAND_LOOKAHEAD - 2`` cycles, and an earlier word adds the difference
+       to its group's latency. ``doc/interface.rst`` states both.
+     - ``partition:senders`` (early sender, latency grows by the difference)
+   * - S5
+     - A refill word one cycle late delays a band credit by one cycle, the
+       band word then misses its issue slot, and the group leaves in cycle 16.
+     - medium
+     - The credit stage holds whole rotations for a missing vector word and the
+       issue stage replays the hold, so each word still arrives two cycles
+       before its issue.
+     - ``partition:senders`` (throttled refill, latency still within 14)
+
+Changes made during design
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan's small result queue can never hold an entry. Groups finish at
+       least five cycles apart by the stagger, holds only spread them, and each
+       group needs two beats, so a queue would be logic that no input reaches.
+     - low
+     - The queue is not built, and the two output beats are driven directly
+       from the lane output register.
+     - the RTL's assertion that no group arrives while a beat is pending, the
+       bench's five-cycle spacing check

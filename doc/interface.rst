@@ -1,0 +1,539 @@
+Iloilo-SPMV interfaces
+======================
+
+This guide gives everything that can be seen at the ports and registers of the
+Iloilo-SPMV cluster (``spmv_cluster``) and of its hardened partition
+(``spmv_partition``). You can write a testbench or a driver from it alone. The
+reasons behind the rules are in ``doc/specification.rst``.
+
+Every signal of the ``clk`` domain is sampled on the rising edge of ``clk``, and
+every signal of the ``pclk`` domain on the rising edge of ``pclk``. Cycle
+numbers below count rising edges of ``clk``. A signal "in cycle n" is the value
+that the receiver samples at the end of cycle n.
+
+Number formats
+--------------
+
+Coefficients and vector values are BF16 (1 sign bit, 8 exponent bits, 7
+fraction bits). Results are FP32. The arithmetic is defined as follows, and the
+reference model (``model/spmv_model.py``) implements exactly these rules.
+
+* A BF16 input whose exponent field is 0 is read as a zero of the same sign,
+  whatever its fraction.
+* A NaN input, a product of infinity and zero, and a sum of infinities of
+  opposite sign each give the canonical NaN, ``0x7FC00000``. Every NaN that
+  leaves the design is this one.
+* A product is exact. Its magnitude is then checked: at 2^128 or more it becomes
+  infinity, and below 2^-126 it becomes a zero of the product's sign.
+* A sum is rounded to 24 significant bits, to nearest with ties to even. A
+  rounded magnitude of 2^128 or more becomes infinity. A nonzero result below
+  2^-126 becomes a zero of the result's sign. An exact zero sum is +0, except
+  that the sum of two negative zeros is -0.
+* The result of row ``r`` is ``((p0 + p1) + p2) + ... + p(D-1)``, where ``pd``
+  is the product of diagonal ``d``, taken in the order of the offset table.
+  With one diagonal the result is ``p0`` itself.
+
+Jobs and data layout
+--------------------
+
+A job computes ``y[r] = sum over d of A_d[r] * x[r + o_d]`` for the rows
+``r = 0 .. 4G-1`` of one partition. ``G`` is the number of row groups, and row
+group ``j`` holds the rows ``4j`` to ``4j+3``, one for each lane. The job has
+``D`` diagonals, 5 to 32, with offsets ``o_0 < o_1 < ... < o_(D-1)``, each in
+the range -2,000 to +2,000. Rows and columns are counted from the job's first
+row, so the caller shifts ``x`` accordingly.
+
+Band word
+  The four coefficients of one diagonal for one row group. Bits
+  ``16k+15 : 16k`` hold ``A_d[4j+k]`` for lane ``k``.
+
+Vector word
+  Four consecutive values of ``x``. Word ``w`` holds ``x[4w+i]`` in bits
+  ``16i+15 : 16i``. The refill stream of a job carries the words
+  ``w = floor(o_0/4)`` to ``w = G - 1 + ceil(o_(D-1)/4)`` in increasing order,
+  ``W = G + ceil(o_(D-1)/4) - floor(o_0/4)`` words in all. Values outside the
+  vector are sent as zeros.
+
+Result
+  A row group leaves as two beats on consecutive cycles. The first beat holds
+  ``y[4j]`` in bits 31:0 and ``y[4j+1]`` in bits 63:32, and the second holds
+  ``y[4j+2]`` and ``y[4j+3]``. Groups leave in increasing ``j``, and the groups
+  of one job leave before those of the next.
+
+Band word order
+~~~~~~~~~~~~~~~
+
+The band stream carries the words of a job in issue order, which interleaves
+four row groups. Count rotations ``R = 0, 1, 2, ...`` from the start of the job.
+Rotation ``R`` has four slots ``s = 0 .. 3``. In slot ``s``, let ``u = R - s``.
+When ``u >= 0``, let ``k = u div D``, ``d = u mod D`` and ``j = 4k + s``. When
+``j < G``, the slot carries the word of row group ``j`` and diagonal ``d``.
+Otherwise the slot is empty and carries no word. The job ends with its last
+word. The first words of a job with ``D = 5`` are therefore::
+
+    (j0,d0) (j0,d1) (j1,d0) (j0,d2) (j1,d1) (j2,d0) (j0,d3) (j1,d2) ...
+
+The job has ``G * D`` band words.
+
+Partition ports
+---------------
+
+All outputs of the partition come straight from a register, and every input
+goes straight to a register. The partition has no ``pclk`` logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - north
+     - clock, 900 MHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - 1
+     - in
+     - north
+     - synchronous reset, active low
+   * - ``band_valid``, ``band_data``
+     - 1, 64
+     - in
+     - west
+     - band word
+   * - ``band_credit``
+     - 1
+     - out
+     - west
+     - one band credit
+   * - ``vec_valid``, ``vec_data``
+     - 1, 64
+     - in
+     - west
+     - vector refill word
+   * - ``vec_credit``
+     - 1
+     - out
+     - west
+     - one vector credit
+   * - ``res_valid``, ``res_data``
+     - 1, 64
+     - out
+     - east
+     - result beat
+   * - ``cfg_valid``, ``cfg_write``
+     - 1, 1
+     - in
+     - north
+     - register request, write when ``cfg_write`` is 1
+   * - ``cfg_addr``, ``cfg_wdata``
+     - 6, 32
+     - in
+     - north
+     - register index (byte offset / 4) and write data
+   * - ``cfg_done``, ``cfg_error``, ``cfg_rdata``
+     - 1, 1, 32
+     - out
+     - north
+     - register response
+   * - ``sts_idle``
+     - 1
+     - out
+     - north
+     - partition idle (see below)
+   * - ``bist_mode``
+     - 1
+     - in
+     - north
+     - the memory test owns the memories
+   * - ``bist_read``, ``bist_write``
+     - 1, 1
+     - in
+     - north
+     - memory test operation
+   * - ``bist_addr``, ``bist_data``
+     - 7, 1
+     - in
+     - north
+     - memory test address and data background
+   * - ``bist_fail``
+     - 9
+     - out
+     - north
+     - memory test failure, one bit per memory
+   * - ``test_mode``, ``scan_en``
+     - 1, 1
+     - in
+     - north
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - 8, 8
+     - in, out
+     - north
+     - scan chains
+
+Band stream
+~~~~~~~~~~~
+
+``band_credit`` is high for at most one cycle per credit, and each credit
+allows exactly one word. A word is a cycle with ``band_valid`` high. The
+partition grants the credit for a word ``BAND_LOOKAHEAD`` cycles (default 8)
+before the cycle in which it issues that word, and only once the vector words
+that the word needs are in the window. At most ``BAND_LIMIT`` credits (default
+6) are outstanding.
+
+The round trip ``T`` is the number of cycles from a credit on ``band_credit`` to
+its word on ``band_valid``. Latency is fixed, and the bound below holds, when
+every word arrives exactly ``T = BAND_LOOKAHEAD - 2`` cycles after its credit.
+The defaults suit a cluster-level sender that answers in 2 cycles (see Cluster
+ports), which the cluster's four register stages turn into ``T = 6`` at the
+partition.
+
+* A word that arrives earlier than ``T`` is accepted and waits in the staging
+  memory, and its row group's latency grows by the difference.
+* A word that arrives later than ``T`` holds the schedule for one rotation
+  (four cycles) when its issue cycle comes, and again every rotation until it
+  has arrived. The results stay correct, and the latency of the groups whose
+  credits were already granted grows by four cycles for each hold.
+* A word with no outstanding credit is a protocol error. It is discarded and
+  sets ``STATUS.BAND_ERROR``.
+
+To serve a sender that answers in bursts, raise ``BAND_LIMIT`` and
+``BAND_LOOKAHEAD`` together, up to 128. Credits are then granted further ahead,
+words wait longer in staging, and the latency bound no longer holds: each
+group's latency grows by ``BAND_LOOKAHEAD - 2 - T`` cycles.
+
+Vector stream
+~~~~~~~~~~~~~
+
+``vec_credit`` is high for at most one cycle per credit. Each credit stands for
+one free slot of the 1,024-slot window. After ``rst_n`` rises, the partition
+returns its 1,024 credits one per cycle, so a sender that was reset together
+with the partition starts with none. A slot is freed, and its credit returned,
+once every row group of the job that still needs the word has passed it.
+
+* Send a job's words only after its ``START`` write has completed, in the order
+  given above. The words of the next job may follow the words of the active
+  job at once.
+* A word with no outstanding credit is discarded and sets
+  ``STATUS.VEC_ERROR``.
+* A word that arrives while the memory test runs (``bist_mode`` high) is
+  discarded, its credit is returned, and ``STATUS.VEC_ERROR`` is set.
+
+Result stream
+~~~~~~~~~~~~~
+
+``res_valid`` is high for the two beats of each row group. There is no
+backpressure. The results of a group leave within 14 cycles of the cycle in
+which its last band word was on ``band_valid``, when the band sender answers in
+exactly ``T`` and the vector words are in the window when the credits fall due.
+
+Register port
+~~~~~~~~~~~~~
+
+The cluster sends one request at a time. A request is one cycle with
+``cfg_valid`` high, and its response is one cycle with ``cfg_done`` high,
+exactly two cycles later. ``cfg_rdata`` is valid with ``cfg_done`` on a read and
+is 0 on a write. ``cfg_error`` reports a refused access, as ``pslverr`` does at
+the cluster. ``cfg_addr`` is the register's byte offset divided by 4.
+
+Status and memory test
+~~~~~~~~~~~~~~~~~~~~~~
+
+``sts_idle`` is 1 when no job is active or queued, no band credit is
+outstanding, and all 1,024 vector credits have been returned.
+
+While ``bist_mode`` is 1, the nine memories take their addresses and data from
+the ``bist_*`` inputs, and the stream logic writes nothing to them. In a cycle
+with ``bist_write`` high, every memory writes ``{64{bist_data}}`` at
+``bist_addr``. In a cycle with ``bist_read`` high, every memory reads
+``bist_addr``, and the word read is compared with ``{64{bist_data}}`` of that
+same request. A mismatch sets the memory's bit of ``bist_fail`` (bit 0 for the
+staging memory, bit ``1+b`` for window bank ``b``), and the bit stays set until
+``bist_mode`` next rises. The comparison of a read is complete within eight
+cycles of the request.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+The partition holds an active job and at most one queued job, each with its own
+set of registers. Software writes the next job's set (the ``NEXT_`` registers)
+while a job is active, then writes ``START``. The queued job becomes active in
+the cycle after the active job has issued its last band word, and the set that
+the finished job used then becomes the ``NEXT_`` set, reading as empty
+(``NEXT_COUNT`` and ``NEXT_GROUPS`` are 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``STATUS``
+     - R, W1C
+     - 0x4 after the credits return
+     - bit 0 ``ACTIVE``, bit 1 ``QUEUED``, bit 2 ``IDLE`` (as ``sts_idle``),
+       bit 3 ``BAND_ERROR``, bit 4 ``VEC_ERROR``. Writing 1 to bit 3 or 4
+       clears it.
+   * - 0x08
+     - ``NEXT_GROUPS``
+     - RW
+     - 0
+     - row groups ``G`` of the next job, bits 15:0
+   * - 0x0C
+     - ``NEXT_PUSH``
+     - W
+     - 
+     - appends an offset (bits 11:0, two's complement) to the next table
+   * - 0x10
+     - ``NEXT_CLEAR``
+     - W
+     - 
+     - empties the next table
+   * - 0x14
+     - ``NEXT_COUNT``
+     - R
+     - 0
+     - offsets in the next table, the job's ``D``
+   * - 0x18
+     - ``START``
+     - W
+     - 
+     - bit 0 set: queue the next job
+   * - 0x1C
+     - ``BAND_LOOKAHEAD``
+     - RW
+     - 8
+     - cycles from a band credit to its issue, 4 to 128
+   * - 0x20
+     - ``BAND_LIMIT``
+     - RW
+     - 6
+     - band credits outstanding at most, 1 to 128
+   * - 0x24
+     - ``ACTIVE_GROUPS``
+     - R
+     - 0
+     - ``G`` of the active job
+   * - 0x28
+     - ``ACTIVE_COUNT``
+     - R
+     - 0
+     - ``D`` of the active job
+   * - 0x80 + 4i
+     - ``NEXT_OFFSET[i]``
+     - R
+     - 0
+     - offset ``i`` of the next table, sign-extended, for ``i`` from 0 to 31;
+       0 for ``i >= NEXT_COUNT``
+
+Reads of ``NEXT_PUSH``, ``NEXT_CLEAR`` and ``START`` return 0. An access is
+refused (``cfg_error``, and ``pslverr`` at the cluster) in these cases, and a
+refused access changes nothing:
+
+* any access to an offset that the table does not list;
+* a write to ``STATUS`` bits other than 3 and 4 is ignored, not refused;
+* a write to a read-only register (``NEXT_COUNT``, ``ACTIVE_*``,
+  ``NEXT_OFFSET``);
+* a write to ``NEXT_GROUPS``, ``NEXT_PUSH`` or ``NEXT_CLEAR`` while a job is
+  queued;
+* ``NEXT_PUSH`` when the table holds 32 offsets, when the value lies outside
+  -2,000 to +2,000, or when it is not greater than the last offset pushed;
+* ``START`` while a job is queued, while ``bist_mode`` is 1, when
+  ``NEXT_COUNT`` is below 5, or when ``NEXT_GROUPS`` is 0;
+* a write to ``BAND_LOOKAHEAD`` or ``BAND_LIMIT`` while a job is active or
+  queued, or with a value outside its range.
+
+Cluster ports
+-------------
+
+Stream ``i`` (bits ``64i+63 : 64i``, bit ``i`` of the valid and credit
+vectors) belongs to partition ``i``, and so does result slot ``i``. Each
+partition's streams pass two register stages in and two out, the same for every
+copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Function
+   * - ``band_valid``, ``band_data``
+     - 8, 512
+     - in
+     - west
+     - ``clk``
+     - band streams
+   * - ``band_credit``
+     - 8
+     - out
+     - west
+     - ``clk``
+     - band credits
+   * - ``vec_valid``, ``vec_data``
+     - 8, 512
+     - in
+     - west
+     - ``clk``
+     - vector refill streams
+   * - ``vec_credit``
+     - 8
+     - out
+     - west
+     - ``clk``
+     - vector credits
+   * - ``res_valid``, ``res_data``
+     - 8, 512
+     - out
+     - east
+     - ``clk``
+     - result streams
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - 12, 1, 1, 1, 32
+     - in
+     - north
+     - ``pclk``
+     - APB3 request
+   * - ``prdata``, ``pready``, ``pslverr``
+     - 32, 1, 1
+     - out
+     - north
+     - ``pclk``
+     - APB3 response
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - in
+     - north
+     - 
+     - stream clock and its synchronous reset, active low
+   * - ``pclk``, ``presetn``
+     - 1, 1
+     - in
+     - north
+     - 
+     - register clock and its synchronous reset, active low
+   * - ``test_mode``, ``scan_en``
+     - 1, 1
+     - in
+     - north
+     - 
+     - test controls, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - 9, 9
+     - in, out
+     - north
+     - 
+     - chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+
+The cluster adds two cycles to each direction of every stream. A band sender at
+the cluster therefore answers each credit in exactly 2 cycles (credit in cycle
+``n``, word in cycle ``n + 2``) to see the fixed latency. Port to port, the last
+beat of a row group leaves within 20 cycles of the cycle in which its last band
+word was on ``band_valid``, and the latency is the same for every partition.
+
+``rst_n`` is sampled directly by the port registers. While it is low, the
+cluster accepts no word on any stream, drives no credit and no result, and
+every word in flight is lost.
+
+APB registers
+-------------
+
+The cluster follows APB3. ``pready`` may stay low for several ``pclk`` cycles
+while a request crosses into the ``clk`` domain. ``paddr[1:0]`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Function
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x53504D56, read in the ``pclk`` domain without a crossing
+   * - 0x004
+     - ``CLUSTER_STATUS``
+     - R
+     - bits 7:0 partition ``IDLE``, bit 8 memory test running, bit 9 memory
+       test done, bit 10 memory test failed
+   * - 0x008
+     - ``BIST_START``
+     - W
+     - bit 0 set: start the memory test on all 72 memories
+   * - 0x010
+     - ``BIST_FAIL0``
+     - R
+     - memories 0 to 31 failed
+   * - 0x014
+     - ``BIST_FAIL1``
+     - R
+     - memories 32 to 63 failed
+   * - 0x018
+     - ``BIST_FAIL2``
+     - R
+     - memories 64 to 71 failed, bits 7:0
+   * - 0x100 (p+1) + offset
+     - partition ``p``
+     - 
+     - the partition registers above, for ``p`` from 0 to 7
+
+Memory ``m`` is memory ``m mod 9`` of partition ``m div 9``, numbered as the
+bits of ``bist_fail``. The memory test runs March C- (``w0``; up ``r0 w1``; up
+``r1 w0``; down ``r0 w1``; down ``r1 w0``; ``r0``) on all 72 memories at once.
+``BIST_FAIL*`` and the done and failed bits are cleared when a test starts and
+are set when it ends.
+
+An APB access is refused with ``pslverr`` in these cases:
+
+* any refusal of the partition register that it addresses;
+* an address that the table does not list, and a write to a read-only register;
+* ``BIST_START`` while a test runs, or unless every partition is idle
+  (``CLUSTER_STATUS[7:0]`` all 1);
+* a partition's ``START`` while the memory test runs.
+
+Where requests meet
+-------------------
+
+One APB access is served at a time, so register accesses are ordered by the
+bus.
+
+* A ``START`` that completes before a write to the next set makes that write
+  refused until the queued job becomes active. A write that completes before
+  the ``START`` belongs to the queued job.
+* The memory test starts only on idle partitions and refuses job starts while
+  it runs, so a job and the test never share a memory. Vector words sent in
+  that time are discarded as above.
+* A refill word and a read of the same window slot never meet: a slot is read
+  only after its word is written, and a slot is rewritten only after every
+  group that needs it has passed it. The order of a read and a write of one
+  memory address in the same cycle is free.
+
+Resets
+~~~~~~
+
+Each reset can be asserted alone, for any number of cycles of its own clock.
+
+``rst_n`` alone
+  Every ``clk`` register returns to its reset value: jobs, next sets, counters,
+  credits, memory test state and results in flight are lost, and the window is
+  empty. An APB access to a ``clk`` register that is pending when ``rst_n``
+  falls, or that starts before the ``pclk`` side has seen the reset end, ends
+  with ``pslverr``, and has no lasting effect. This holds for a reset of any
+  length, even one shorter than a ``pclk`` cycle. ``ID`` is always readable.
+  After ``rst_n`` rises, the vector credits return over 1,024 cycles.
+
+``presetn`` alone
+  The APB block's ``pclk`` registers return to their reset values. The ``clk``
+  side, the jobs and the streams run on. An access in flight takes effect at
+  most once: whether it took effect is free. The first access after
+  ``presetn`` rises waits with ``pready`` low until the crossing is idle.

@@ -1,0 +1,460 @@
+Iloilo-SPMV specification
+=========================
+
+Iloilo-SPMV is one cluster of the stencil accelerator's sparse matrix-vector
+engine. It multiplies a matrix held in diagonal format by a source vector at
+900 MHz in ASAP7. The cluster holds eight copies of a hardened partition
+(``spmv_partition``, sign-off name ``partition``) and a top level
+(``spmv_cluster``, sign-off name ``cluster``) that feeds the partitions, merges
+their results and gives software a register view over APB. The accelerator
+carries sixteen clusters, one per HBM channel group.
+
+This guide describes how the design works and why its sizes are what they are.
+The exact behaviour at the ports and registers, which a testbench checks, is in
+``doc/interface.rst``. How to place the cluster in the chip is in
+``doc/integration.rst``.
+
+The storage format is the compressed diagonal storage of *Optimising Memory
+Bandwidth Use and Performance for Matrix-Vector Multiplication in Iterative
+Methods*, section 3.1, and the four lanes form the staged partial dot products
+that *The Design of a Systolic Architecture to Implement Graphic
+Transformations* pipelines in section 3.3.
+
+Function
+--------
+
+A job computes ``y[r] = sum over d of A_d[r] * x[r + o_d]`` over the rows of one
+partition. Each diagonal ``d`` is a dense band of coefficients tagged with its
+row offset ``o_d``. A band has 5 to 32 diagonals (the stencils of the
+accelerator use 5 to 27), with offsets from -2,000 to +2,000 in increasing
+order. Coefficients and vector values are BF16, products are exact in FP32 and
+sums are FP32, rounded to nearest even. Subnormal values are flushed to zero
+and every NaN leaves as the canonical quiet NaN. The rules are given in full
+under Number formats in ``doc/interface.rst``, and the reference model
+``model/spmv_model.py`` implements them bit for bit.
+
+You give each partition its own job through its registers, its band stream and
+its vector refill stream. The eight partitions run independently. A row group is
+four consecutive rows, one for each of the four lanes, and a band word carries
+the four coefficients of one diagonal for one row group.
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+To run a job on partition ``p`` you
+
+#. write the number of row groups to ``NEXT_GROUPS``,
+#. push the ``D`` offsets, in increasing order, to ``NEXT_PUSH``,
+#. write ``START``,
+#. send the job's vector words, in increasing order, against vector credits,
+#. send the band words, in the band word order, against band credits, and
+#. take two result beats for each row group from result slot ``p``.
+
+While a job runs you can prepare and start the next one. It is queued and begins
+as soon as the active job has issued its last band word, so a partition streams
+without a gap between jobs apart from the window's warm-up.
+
+Throughput
+~~~~~~~~~~
+
+Each lane forms one product a cycle. A row group passes ``D`` diagonals, so each
+partition finishes one row group, one row a lane, every ``D`` cycles, and the
+cluster finishes eight row groups every ``D`` cycles. At the peak workload
+(``D = 27``) this is 4 x 8 = 32 multiply-accumulates a cycle, or 32,000 per
+1,000 cycles, less the start and end of each job. The targets are 3,875 per
+1,000 cycles for a partition and 31,000 for the cluster, measured from the first
+result to the last.
+
+Four lanes are the right number. The band stream delivers one 64-bit word a
+cycle, four BF16 coefficients, and a staging line holds the same four. A fifth
+or sixth lane would have no coefficient to work on.
+
+Partition
+---------
+
+Data flows from west to east through the units below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - band input
+     - port registers, staging SRAM (128 band words) and its credit counters
+   * - vector window
+     - eight SRAM banks of 128 words, refill writes, retire logic, credit return
+   * - sequencer
+     - active and queued job sets with 32-entry offset tables, the credit stage
+       and the issue stage, register port
+   * - crossbar
+     - stage 1 selects the words of two banks, stage 2 aligns four BF16 values
+   * - lanes (4)
+     - BF16 multiply in two stages, FP32 add loop in four
+   * - result output
+     - two-beat output registers
+   * - memory test collars
+     - one for each of the nine memories
+
+Pipeline
+~~~~~~~~
+
+A band word passes the stages below. Cycle 0 is the cycle in which it is on
+``band_valid`` at the partition's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - word captured in the input register
+   * - 1
+     - staging SRAM write
+   * - 2
+     - issue: staging and bank reads
+   * - 3
+     - crossbar stage 1
+   * - 4
+     - crossbar stage 2
+   * - 5, 6
+     - multiply
+   * - 7 to 10
+     - add loop
+   * - 11
+     - lane output register
+   * - 12, 13
+     - result beats (lanes 0 and 1, then lanes 2 and 3)
+
+The last beat of a row group therefore leaves 13 cycles after the group's last
+band word arrives, one cycle inside the bound of 14. Across the cluster each
+direction adds two register stages, so the port-to-port latency is
+13 + 2 + 2 = 17 cycles against the bound of 20, for every copy. Adding a stage
+anywhere on this path costs a cycle of that margin, so a stage must only be
+added where another is taken out.
+
+Accumulation and the row-group stagger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's FP32 adder is pipelined in exactly four stages, with the feedback
+mux in the fourth. Four row groups circulate in the loop, one in each slot, and
+cycle ``t`` serves slot ``t mod 4``. The first diagonal of a group replaces the
+fed-back sum by -0, and every later diagonal adds its product to it. A cycle
+with no word adds -0, which leaves every value unchanged under round to nearest
+even, including +0, -0 and infinities. The loop never stops and needs no enable.
+
+Slot ``s`` starts ``s`` rotations late, so the slots finish their groups 5
+cycles apart (``4(D-1) + 5s`` for the first groups), and a slot's next group
+finishes ``4D`` cycles after its last. With ``D >= 5`` two groups never finish
+closer than five cycles, each group's two beats leave without waiting, and one
+64-bit result slot carries a partition's whole output. This is why the plan's
+small result queue is not built (see ``doc/design_review.rst``).
+
+The band word order follows from the stagger. It is defined exactly in
+``doc/interface.rst``.
+
+Credit stage, issue stage and holds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer walks the job's issue positions twice. The credit stage runs
+``BAND_LOOKAHEAD`` cycles (8 by default) ahead of the issue stage. For each
+position that carries a word it grants one band credit, but only when the
+position's vector words are already in the window, fewer than ``BAND_LIMIT``
+credits are outstanding and, for a job's first position, the window holds every
+vector word of the job's first four row groups. When one of these conditions
+fails, the credit stage holds for a whole rotation of four cycles and tries the
+same position again. The issue stage replays the credit stage's decisions,
+holds included, exactly ``BAND_LOOKAHEAD`` cycles later.
+
+A sender that answers each credit in ``BAND_LOOKAHEAD - 2`` cycles therefore has
+each word captured exactly two cycles before its issue, and the latency of the
+pipeline table holds even when refill is late, because the late vector word
+delays the credit and the issue by the same whole rotations.
+
+If a band word is still missing when its issue cycle comes, the sender is late.
+The issue stage then holds for a whole rotation, and the credit stage and the
+replay freeze with it. The results stay correct. The groups whose credits were
+already granted see four more cycles of latency for each such hold.
+
+Holds always stop every slot for a whole rotation. Stopping one slot alone would
+let the slots fall into step, after which four groups finish on consecutive
+cycles and their eight beats cannot leave on one 64-bit slot in time.
+
+Vector window
+~~~~~~~~~~~~~
+
+The window is eight banks of 128 words, 1,024 word slots or 4,096 values.
+Refill words are written in arrival order at a slot pointer that runs freely
+modulo 1,024, so slot ``k`` is bank ``k mod 8``, address ``k div 8``. Each job's
+words occupy consecutive slots from its base slot, which is the previous job's
+base plus its word count. Word ``w`` of a job lies at slot ``base + w``, so two
+consecutive words always sit in two different banks and can be read in one
+cycle.
+
+A group of rows ``4j .. 4j+3`` at offset ``o`` reads columns ``4j + o`` to
+``4j + o + 3``. These lie in word ``j + floor(o/4)`` and, unless ``o`` is a
+multiple of four, in the next word too. Crossbar stage 1 takes the two bank
+outputs, and stage 2 picks four values starting at ``o mod 4``.
+
+Words are retired job by job, oldest job first. Within a job a word is retired
+once the oldest unfinished row group of the issue stage has moved past it. Each
+retired word returns one vector credit, at most one a cycle, and the remaining
+words of a job are retired when its last group has issued.
+
+The window depth is set by the widest band. With offsets of -2,000 and +2,000,
+each group needs the words from ``j - 500`` to ``j + 500``. The issue stage holds
+four consecutive groups at any time, and the credit stage, eight positions
+ahead, can be up to two groups further on. The live words therefore span at
+most 3 + 2 + 1,001 = 1,006 slots, which leaves 18 of the 1,024 for refill words
+in flight. The refill loop (credit out through two stages, the sender, two
+stages in, the bank write) takes about eight cycles, and at ``D = 5`` a
+partition consumes one new word every five cycles, so 18 slots keep the window
+ahead of the schedule.
+
+A job issues nothing until the window holds every word of its first four row
+groups, about 1,004 words at the widest band. This warm-up is part of the job's
+latency and is reported as ``warmup_cycles``.
+
+Jobs and configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has two job sets, each with a 32-entry offset table and a row
+group count. One belongs to the active job. The other is the ``NEXT_`` set,
+which software fills and queues with ``START``. From ``START`` until the queued
+job becomes active, every write to the ``NEXT_`` set is refused. Without this
+rule, software that prepares a third job while a second is queued would
+overwrite the queued job's table with no error, and the queued job would run
+with the wrong offsets. When a job finishes issuing, its set is freed, reads as
+empty and becomes the ``NEXT_`` set.
+
+Offsets are pushed one at a time, and each must be greater than the one before.
+The table is then sorted by construction, the first offset is the lowest and the
+last the highest, and the sequencer needs no search to find the job's first and
+last vector words.
+
+Memory test
+~~~~~~~~~~~
+
+The cluster's BIST controller runs March C- on all 72 memories at once. Each
+partition has a collar for each memory that compares the word read with the
+expected background and keeps a sticky fail bit. The memory wrapper holds the
+test multiplexers, so the test reaches the macro pins directly.
+
+A test may only start when every partition is idle, with no job active or queued
+and every credit returned, and job starts are refused while it runs. The test
+overwrites the memories, so a job and the test must never overlap. Vector
+senders may only send a job's words after its ``START`` has completed, so no
+word is legally in flight during the test. A word that arrives all the same is
+discarded, its credit returned and the error recorded.
+
+Cluster top
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - stream distributor
+     - for each partition, a port register at the west edge and one beside the
+       partition, for both streams, the register requests, the memory test
+       commands and ``rst_n``, and the same two stages on the credits
+   * - result merger
+     - for each partition, a register beside it and one at the east edge, in
+       fixed slots, and the same two stages for register responses, status and
+       memory test results
+   * - APB register block
+     - ``pclk`` registers, four-phase request and acknowledge handshakes into
+       ``clk`` through ``sync_2ff`` synchronizers
+   * - memory BIST controller
+     - March C- sequencer, results per memory
+
+Every copy gets the same two stages in and two out, so the latency is the same
+for all eight. The stages are sized by the farthest copy. The input registers
+beside column 3 and the output registers at the east edge for column 0 are each
+about 530 um from the edge register, which one cycle covers with buffering on
+M4 to M7.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+     - Reaches
+   * - ``clk``
+     - 1.111 ns
+     - ``func``
+     - streams, partitions, BIST controller, clk side of the APB block
+   * - ``clk``
+     - 10 ns
+     - ``shift``
+     - every scan flip-flop of the ``clk`` domain
+   * - ``pclk``
+     - 10 ns
+     - both
+     - APB block only, asynchronous to ``clk``
+
+``clk`` enters at the middle of the cluster's north edge. The top tree runs
+along the north strip and down the channels to each partition's ``clk`` pin and
+is balanced against the partitions' own insertion delay, taken from their timing
+views. ``pclk`` reaches only the APB block in the north strip.
+
+Both resets are synchronous and active low. ``rst_n`` resets the ``clk`` domain
+and ``presetn`` the ``pclk`` domain. ``rst_n`` reaches each partition through
+the same two register stages as the streams, while the port registers use the
+port's ``rst_n`` directly, so no port accepts a word while the reset is low.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only the APB block crosses between ``pclk`` and ``clk``. The ``pclk`` side holds
+the address, direction and write data stable and raises a request. The ``clk``
+side synchronizes the request in ``sync_2ff``, acts only on a request that it
+has seen low since its own reset, performs the access, holds the read data and
+status, and raises an acknowledge. The ``pclk`` side synchronizes the
+acknowledge, takes the held response and lowers its request, and the ``clk``
+side then lowers the acknowledge. Both multi-bit transfers are qualified by a
+synchronized request or acknowledge.
+
+A ``clk`` reset sets a flag in the ``clk`` domain that stays set until the
+``pclk`` side has seen it and acknowledged it. Any access that is pending while
+the flag is seen set ends with ``pslverr``. This holds for a reset shorter than
+one ``pclk`` cycle, which a plain synchronizer of ``rst_n`` would miss, leaving
+the bus waiting for an acknowledge that the reset has erased.
+
+Resets alone
+~~~~~~~~~~~~
+
+``rst_n`` alone clears every ``clk`` register. Jobs, job sets, credits, the
+memory test and words and results in flight are lost, and the window is empty.
+The senders must be reset with the cluster, because their credits are gone.
+After the reset the partitions return their 1,024 vector credits one a cycle. An
+APB access in flight, or one that begins before the ``pclk`` side has seen the
+reset flag, ends with ``pslverr`` and has no lasting effect, since the reset has
+cleared whatever it changed.
+
+``presetn`` alone clears the ``pclk`` side of the APB block. The jobs and streams
+run on. The ``clk`` side completes an access that it has already seen and drops
+its acknowledge when the request falls, so an access in flight takes effect at
+most once. The first access after ``presetn`` waits until the acknowledge has
+fallen.
+
+Test
+----
+
+Scan is full. Every flip-flop is a scan flip-flop and every chain stays in one
+clock domain. Each partition has eight chains. At the cluster, chain ``k``
+(0 to 7) runs through chain ``k`` of every partition in turn and then through
+the top's own ``clk`` flip-flops, and chain 8 holds the ``pclk`` flip-flops. No
+chain ends on a synchronizer's first stage. Clock gates are the kit's ICG behind
+the ``clock_gate`` wrapper, with ``test_mode`` on the test enable. In ``shift``
+mode ``scan_en`` and ``test_mode`` are 1, and in ``func`` they are 0.
+
+The memories are gated per access. Each ``sram_1r1w_128x64`` wrapper gates the
+read clock with the read enable and the write clock with the write enable, ties
+the write mask high and holds the test multiplexers. The job sets and offset
+tables are gated by their write enables.
+
+Floorplan
+---------
+
+The partition outline is about 140 x 96 um (1.46:1), sized for 53% starting
+utilization with its nine macros. The eight partitions stand in four columns and
+two rows at a pitch of 150 x 100 um, all R0, which leaves channels of 10 um
+between columns and 4 um between the rows, inside the 12 um allowed. With strips
+of 30 um on the west and east edges and 32 um on the north and south edges, the
+cluster is 30 + 3 x 150 + 140 + 30 = 650 um wide and 32 + 100 + 96 + 32 =
+260 um tall, 2.5:1.
+
+Data flows from west to east. Row 0 is fed along the north strip and row 1 along
+the south strip. A partition uses M1 to M6, so only M7 crosses a partition at
+the top. The registers beside each partition stand in the channel on its west
+(inputs) or east (results). The APB block and the BIST controller sit in the
+north strip.
+
+Inside a partition the band SRAM sits at the west edge. The eight banks stand on
+the west half in two rows of four along the north and south edges. Their pin
+edges face short channels that open onto the crossbar in the centre band, so the
+512 bank bits reach the crossbar over a few microns. The sequencer sits beside
+the crossbar, the lanes fill the east half and the result output sits at the
+east edge. Stream pins are on the middle of the west edge, result pins on the
+east edge, and control, memory test and scan pins on the north edge.
+
+Each memory is a ``fakeregfile_128x64``, 8.36 x 33.6 um with all its signal
+pins on one long edge. The nine macros take 9 x 281 = 2,528 um2, about 19% of a
+140 x 96 um outline.
+
+Power grid and IR drop
+----------------------
+
+Supply enters only from a 50 um bump array over the cluster, with rows of VDD
+and VSS bumps alternating. The partition pitch of 150 x 100 um is a multiple of
+the bump period (50 um along a row and 100 um across rows), so every copy sits
+under the same bumps and sees the same drop.
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top grid has M7 straps over the partitions and strips, and M8
+and M9 straps of both nets interleaved across the whole bump period, because a
+bump row of one net alone would leave the other net's straps unfed. Current
+enters only at the bumps, at several points on every strap under each pad.
+
+The limit is a static drop of 3% of 0.70 V (21 mV) at 1.25 times the power of
+the peak workload. The drop scales with the current, so at the measured power
+the budget is 3% / 1.25 = 2.4%. The drops of the two levels add, so the budget
+is shared as 0.4% inside a partition and 2.0% for the top grid. The partition
+share is small because the nine SRAMs, counted at 1.5 mW each, put about
+2 W/mm2 into the west half of each partition, and the partition's M5 and M6
+straps are short.
+
+Timing budgets
+--------------
+
+Setup is judged at SS (0.63 V, 100 C) with 5% OCV and 33 ps of uncertainty, and
+hold at SS and FF with 8 ps. The memory has only a typical view, so it is
+derated by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay
+     - Output delay
+     - Reason
+   * - cluster west streams
+     - 500 ps
+     - 500 ps
+     - the senders are in the neighbouring block
+   * - cluster results
+     - 
+     - 555 ps
+     - the consumer is across the die
+   * - cluster APB
+     - 4.0 ns
+     - 4.0 ns
+     - ``pclk`` at 10 ns
+   * - every cluster port in ``shift``
+     - 4.0 ns
+     - 4.0 ns
+     - scan at 100 MHz
+   * - partition ports in ``func``
+     - 389 ps
+     - 389 ps
+     - 35% of the period, so the top keeps its registers within about 30 um of
+       the partition's pins
+   * - partition ports in ``shift``
+     - 3.5 ns
+     - 3.5 ns
+     - 35% of 10 ns
+
+Every partition port is registered on the partition side, so a partition input
+path is the pin-to-register wire with 1,111 - 389 - 33 = 689 ps to spare less
+the setup time, and an output path is clock-to-output of the port register and
+the wire to the pin. The top keeps the register beside each partition within
+30 um of its pins, which leaves it the same margins on its own side.
+
+The FP32 add loop is the tightest logic path. Placed timing at SS, with scan,
+clock gates, OCV and uncertainty, must come within 5% of the period (56 ps)
+before the floorplan is trusted.
