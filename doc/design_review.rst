@@ -174,3 +174,97 @@ Changes made during design
        from the lane output register.
      - the RTL's assertion that no group arrives while a beat is pending, the
        bench's five-cycle spacing check
+
+Review of the changed plan
+--------------------------
+
+The specification and interface, with the credit and issue stages, the pushed
+offset table, the refusals of the second review and the dropped result queue,
+were reviewed again by a reviewer with only the requirements and these two
+documents. The reviewer worked the cases by hand and with small cycle
+simulations of the schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A credit counts as outstanding from its grant until its word is
+       captured, seven cycles at ``T = 6``. A limit of 6 then holds the
+       schedule after every six grants, and a partition issues 0.6 words a
+       cycle.
+     - high
+     - ``BAND_LIMIT`` defaults to 8, equal to ``BAND_LOOKAHEAD``, and the
+       interface states that a limit below ``T + 2`` lowers the throughput.
+     - ``partition:workload`` and ``cluster:workload`` throughput against the
+       goals
+   * - C2
+     - A ``rst_n`` of one or two cycles reaches the partitions two cycles
+       late, so stale credits and half result groups leave the cluster after
+       the senders have left reset, and the vector sender ends up with 1,025
+       credits.
+     - high
+     - The outbound stages (credits, results, register responses) are held
+       clear while ``rst_n`` or either of its delayed copies is low.
+     - ``cluster:reset_clk`` (one-cycle reset in mid-traffic)
+   * - C3
+     - A reset that falls after the ``clk`` side has acknowledged an access
+       lets the access end without ``pslverr``, and a stale acknowledge of the
+       reset flag can clear a second flag before the ``pclk`` side sees it,
+       which hangs the bus.
+     - medium
+     - The interface states that an access already acknowledged may end
+       either way, with its read data. The held response is not cleared by the
+       reset, the flag is cleared only by an acknowledge seen low since the
+       flag was set, and the request synchronizer does not count its own reset
+       value as a request seen low.
+     - ``cluster:reset_clk``
+   * - C4
+     - The specification put vector word ``w`` at slot ``base + w``, but a
+       job's first word is ``floor(o_0/4)``, which is negative for a negative
+       first offset.
+     - medium
+     - The specification now gives ``base + w - floor(o_0/4)``, as the RTL
+       implements.
+     - ``partition:workload``, ``partition:backtoback``
+   * - C5
+     - A cluster sender one cycle slower than 2 cycles has every eighth word
+       late, holds the schedule and raises latency to 16 at the partition.
+     - low
+     - None. The fixed latency is promised to a sender that answers in exactly
+       2 cycles, and a slower one may raise ``BAND_LOOKAHEAD`` by one and see
+       14 cycles at the partition. The interface states the rule.
+     - ``partition:senders`` (slow sender)
+   * - C6
+     - The cluster's ``rst_n`` and the partition's minimum port delays were
+       missing from the budget table.
+     - low
+     - ``rst_n`` has the west streams' 500 ps in the locked limits and the
+       SDC, and the partition's minimum port delays are 0, which is
+       pessimistic for hold.
+     - sign-off ``sdc`` and ``constrained`` at both levels
+   * - C7
+     - Clusters stacked at a pitch of 260 um sit at different bump phases.
+     - low
+     - As R10, the integration notes ask for cluster origins on the bump grid.
+     - ``doc/integration.rst``
+   * - C8
+     - A write of 1 to an error bit of ``STATUS`` in the cycle in which a new
+       error sets it had no stated outcome.
+     - low
+     - The new error wins, as the interface now states.
+     - ``partition:protocol``
+
+The reviewer also worked these cases and found that they held: the band word
+order for ``D`` of 5 and 6 with ``G`` from 1 to 9, the result spacing with holds
+and across job boundaries (a minimum gap of 5 over 3,000 random job
+sequences, so the dropped queue is not needed), a late refill word and a late
+band word, the first-four-groups rule across a job boundary, the window depth
+(a worst live span of 1,005 slots against the 1,006 derived), the memory test
+rules, ``presetn`` alone, the register refusals, the floorplan sizes and the
+recomputed budgets.

@@ -183,7 +183,9 @@ allows exactly one word. A word is a cycle with ``band_valid`` high. The
 partition grants the credit for a word ``BAND_LOOKAHEAD`` cycles (default 8)
 before the cycle in which it issues that word, and only once the vector words
 that the word needs are in the window. At most ``BAND_LIMIT`` credits (default
-6) are outstanding.
+8) are outstanding, a credit counting from the cycle it is granted to the cycle
+its word is on ``band_valid``. A limit below ``T + 2`` holds the schedule
+regularly and lowers the throughput.
 
 The round trip ``T`` is the number of cycles from a credit on ``band_credit`` to
 its word on ``band_valid``. Latency is fixed, and the bound below holds, when
@@ -218,6 +220,9 @@ once every row group of the job that still needs the word has passed it.
 * Send a job's words only after its ``START`` write has completed, in the order
   given above. The words of the next job may follow the words of the active
   job at once.
+* A sender that answers each credit within 64 cycles lets a job of any band
+  run without holds. A slower one holds the schedule in whole rotations, which
+  lengthens the job but changes neither the results nor the latency bound.
 * A word with no outstanding credit is discarded and sets
   ``STATUS.VEC_ERROR``.
 * A word that arrives while the memory test runs (``bist_mode`` high) is
@@ -280,7 +285,7 @@ the finished job used then becomes the ``NEXT_`` set, reading as empty
      - 0x4 after the credits return
      - bit 0 ``ACTIVE``, bit 1 ``QUEUED``, bit 2 ``IDLE`` (as ``sts_idle``),
        bit 3 ``BAND_ERROR``, bit 4 ``VEC_ERROR``. Writing 1 to bit 3 or 4
-       clears it.
+       clears it, unless a new error sets it in the same cycle, which wins.
    * - 0x08
      - ``NEXT_GROUPS``
      - RW
@@ -314,7 +319,7 @@ the finished job used then becomes the ``NEXT_`` set, reading as empty
    * - 0x20
      - ``BAND_LIMIT``
      - RW
-     - 6
+     - 8
      - band credits outstanding at most, 1 to 128
    * - 0x24
      - ``ACTIVE_GROUPS``
@@ -440,9 +445,10 @@ the cluster therefore answers each credit in exactly 2 cycles (credit in cycle
 beat of a row group leaves within 20 cycles of the cycle in which its last band
 word was on ``band_valid``, and the latency is the same for every partition.
 
-``rst_n`` is sampled directly by the port registers. While it is low, the
+``rst_n`` is sampled directly by the port registers. While it is low, and for
+the two cycles after it rises while the partitions are still in reset, the
 cluster accepts no word on any stream, drives no credit and no result, and
-every word in flight is lost.
+every word in flight is lost. This holds for a reset of a single cycle.
 
 APB registers
 -------------
@@ -528,9 +534,12 @@ Each reset can be asserted alone, for any number of cycles of its own clock.
   credits, memory test state and results in flight are lost, and the window is
   empty. An APB access to a ``clk`` register that is pending when ``rst_n``
   falls, or that starts before the ``pclk`` side has seen the reset end, ends
-  with ``pslverr``, and has no lasting effect. This holds for a reset of any
-  length, even one shorter than a ``pclk`` cycle. ``ID`` is always readable.
-  After ``rst_n`` rises, the vector credits return over 1,024 cycles.
+  with ``pslverr``. This holds for a reset of any length, even one shorter than
+  a ``pclk`` cycle. The one exception is an access whose acknowledge had
+  already been given when ``rst_n`` fell: it may end either way, with the read
+  data of the access. In every case the reset clears whatever the access
+  changed. ``ID`` is always readable. After ``rst_n`` rises, the vector credits
+  return over 1,024 cycles.
 
 ``presetn`` alone
   The APB block's ``pclk`` registers return to their reset values. The ``clk``

@@ -186,8 +186,9 @@ The window is eight banks of 128 words, 1,024 word slots or 4,096 values.
 Refill words are written in arrival order at a slot pointer that runs freely
 modulo 1,024, so slot ``k`` is bank ``k mod 8``, address ``k div 8``. Each job's
 words occupy consecutive slots from its base slot, which is the previous job's
-base plus its word count. Word ``w`` of a job lies at slot ``base + w``, so two
-consecutive words always sit in two different banks and can be read in one
+base plus its word count. The job's first word is vector word
+``floor(o_0/4)``, so vector word ``w`` lies at slot ``base + w - floor(o_0/4)``.
+Two consecutive words always sit in two different banks and can be read in one
 cycle.
 
 A group of rows ``4j .. 4j+3`` at offset ``o`` reads columns ``4j + o`` to
@@ -440,8 +441,8 @@ derated by 10%.
      - 4.0 ns
      - scan at 100 MHz
    * - partition ports in ``func``
-     - 389 ps
-     - 389 ps
+     - 389 ps (minimum 0)
+     - 389 ps (minimum 0)
      - 35% of the period, so the top keeps its registers within about 30 um of
        the partition's pins
    * - partition ports in ``shift``
