@@ -445,10 +445,12 @@ the cluster therefore answers each credit in exactly 2 cycles (credit in cycle
 beat of a row group leaves within 20 cycles of the cycle in which its last band
 word was on ``band_valid``, and the latency is the same for every partition.
 
-``rst_n`` is sampled directly by the port registers. While it is low, and for
-the two cycles after it rises while the partitions are still in reset, the
-cluster accepts no word on any stream, drives no credit and no result, and
-every word in flight is lost. This holds for a reset of a single cycle.
+``rst_n`` is sampled directly by the port registers, and the reset is
+synchronous, so the outputs clear at the first rising edge of ``clk`` at which
+``rst_n`` is low. From then on, and for the two cycles after it rises while the
+partitions are still in reset, the cluster accepts no word on any stream,
+drives no credit and no result, and every word in flight is lost. This holds
+for a reset of a single cycle.
 
 APB registers
 -------------
@@ -538,8 +540,10 @@ Each reset can be asserted alone, for any number of cycles of its own clock.
   a ``pclk`` cycle. The one exception is an access whose acknowledge had
   already been given when ``rst_n`` fell: it may end either way, with the read
   data of the access. In every case the reset clears whatever the access
-  changed. ``ID`` is always readable. After ``rst_n`` rises, the vector credits
-  return over 1,024 cycles.
+  changed. After ``rst_n`` rises, accesses to ``clk`` registers are still
+  refused for up to 64 ``clk`` cycles plus three ``pclk`` cycles (about
+  100 ns), while the two sides settle the reset between them. ``ID`` is always
+  readable. The vector credits return over 1,024 cycles after the reset.
 
 ``presetn`` alone
   The APB block's ``pclk`` registers return to their reset values. The ``clk``
