@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 
 -include flow/partition/partition.mk
 -include flow/cluster/cluster.mk
+include scripts/verification.mk
 
 .PHONY: help test model-check cases cases-check bench bench-partition bench-cluster
 

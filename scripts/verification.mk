@@ -1,0 +1,35 @@
+# Verification scripts
+
+PYTHON ?= python3
+
+.PHONY: xcheck xcheck-netlist scan-shift xcheck-bad scan-shift-bad
+
+# Four-state reset check on the RTL of both levels
+xcheck:
+	$(PYTHON) scripts/xcheck/run.py
+
+# Four-state reset check on the partition netlist
+# Set XCHECK_NETLIST to a netlist or database, or leave it empty for the newest
+# stage of the partition flow.
+XCHECK_NETLIST ?=
+
+xcheck-netlist:
+	$(PYTHON) scripts/xcheck/run.py --level partition --netlist $(XCHECK_NETLIST)
+
+# Scan shift through every chain of the partition netlist
+SCAN_NETLIST ?=
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift/run.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
+
+# Bad inputs
+# Each succeeds only when the script runs and fails on its bad case.
+xcheck-bad:
+	$(PYTHON) scripts/xcheck/run.py --level partition --rtl tests/cases/xcheck_bad/spmv_partition.sv \
+	    --expect-fail --work build/vscripts/xcheck_bad
+
+scan-shift-bad:
+	$(PYTHON) scripts/scan_shift/run.py --fault tests/cases/scan_bad/cut.txt $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST)) \
+	    --expect-fail --work build/vscripts/scan_bad/cut
+	$(PYTHON) scripts/scan_shift/run.py --fault tests/cases/scan_bad/hold.txt $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST)) \
+	    --expect-fail --work build/vscripts/scan_bad/hold
