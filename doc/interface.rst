@@ -310,7 +310,8 @@ the finished job used then becomes the ``NEXT_`` set, reading as empty
      - ``START``
      - W
      - 
-     - bit 0 set: queue the next job
+     - bit 0 set: queue the next job. With bit 0 clear the write changes
+       nothing, and it is refused in the same cases.
    * - 0x1C
      - ``BAND_LOOKAHEAD``
      - RW

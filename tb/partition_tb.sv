@@ -402,7 +402,7 @@ module partition_tb;
   task automatic reset_streams();
     rewind();
     band_outstanding = 0;
-    band_limit = 6;
+    band_limit = 8;
     vector_credits = 0;
     vector_returned = 0;
     vector_spend = 0;
@@ -1028,7 +1028,7 @@ module partition_tb;
     read_expect(ACTIVE_GROUPS, 0);
     read_expect(ACTIVE_COUNT, 0);
     read_expect(BAND_LOOKAHEAD, 8);
-    read_expect(BAND_LIMIT, 6);
+    read_expect(BAND_LIMIT, 8);
     band_delay = 6;
 
     // reset, then offer words in the first cycle after it
@@ -1057,7 +1057,7 @@ module partition_tb;
     band_delay = 6;
     shadow_groups = 0;
     shadow_lookahead = 8;
-    shadow_limit = 6;
+    shadow_limit = 8;
     shadow_clear();
 
     // check the reset values
@@ -1139,7 +1139,7 @@ module partition_tb;
     read_expect(BAND_LIMIT, 1);
     write_ok(BAND_LIMIT, 128);
     read_expect(BAND_LIMIT, 128);
-    write_ok(BAND_LIMIT, 6);
+    write_ok(BAND_LIMIT, 8);
     check_shadow("band settings restored");
 
     // refuse START with too few diagonals or no groups
@@ -1171,7 +1171,7 @@ module partition_tb;
     read_expect(ACTIVE_COUNT, job_diagonals[0]);
     check_shadow("next set while job 0 runs");
     write_refused(BAND_LOOKAHEAD, 8);
-    write_refused(BAND_LIMIT, 6);
+    write_refused(BAND_LIMIT, 8);
     configure_job(1);
     read_expect(STATUS, ACTIVE | QUEUED);
     write_refused(START, 1);
@@ -1179,7 +1179,7 @@ module partition_tb;
     write_refused(NEXT_PUSH, 100);
     write_refused(NEXT_CLEAR, 1);
     write_refused(BAND_LOOKAHEAD, 8);
-    write_refused(BAND_LIMIT, 6);
+    write_refused(BAND_LIMIT, 8);
     read_expect(STATUS, ACTIVE | QUEUED);
     if (band_granted != 0)
       fail("config: band credit granted with no vector word sent");
@@ -1191,7 +1191,7 @@ module partition_tb;
     configure_job(2);
     finish_jobs("config", 0);
     write_ok(BAND_LOOKAHEAD, 8);
-    write_ok(BAND_LIMIT, 6);
+    write_ok(BAND_LIMIT, 8);
   endtask
 
   task automatic test_senders();
@@ -1235,7 +1235,7 @@ module partition_tb;
     latency_shift = 8;
     run_case("senders look-ahead 16", LATENCY_SHIFTED, 0);
     write_ok(BAND_LOOKAHEAD, 8);
-    write_ok(BAND_LIMIT, 6);
+    write_ok(BAND_LIMIT, 8);
 
     $display("senders: throttled refill");
     band_mode = SEND_FIXED;
@@ -1396,7 +1396,7 @@ module partition_tb;
     reset_before = 0;
     band_mode = SEND_FIXED;
     band_delay = 6;
-    band_limit = 6;
+    band_limit = 8;
     band_outstanding = 0;
     vector_credits = 0;
     vector_returned = 0;
