@@ -1,0 +1,10 @@
+# Floorplan settings
+
+# Outline, macros, pins and scan flops by script
+export PRE_FLOORPLAN_TCL = $(PARTITION_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(PARTITION_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(PARTITION_FLOW)/tapcell.tcl
+export PDN_TCL = $(PARTITION_FLOW)/grid.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
