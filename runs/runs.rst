@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for each flow run that decided something. Figures are at the slow
+corner in ``func`` unless the row says otherwise. WNS and TNS are setup slack,
+hold is the worst hold slack at the fast corner, overflow is global-route
+overflow, and area is the standard-cell area placed (without the memories). A
+dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - p01
+     - partition
+     - detailed placement
+     - +63.0
+     - 0
+     - 
+     - 0 (probe)
+     - 
+     - 3,747
+     - ``p01_first_placement.rst``
