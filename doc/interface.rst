@@ -187,6 +187,12 @@ that the word needs are in the window. At most ``BAND_LIMIT`` credits (default
 its word is on ``band_valid``. A limit below ``T + 2`` holds the schedule
 regularly and lowers the throughput.
 
+A credit never comes earlier than two cycles after the last vector word that its
+position needs was on ``vec_valid``. When the limit allows and no band word is
+late, it comes no later than eight cycles after that word (four cycles to bring
+the word into the window, and one rotation). The same bounds apply to a job's
+first credit and the vector words of the job's first four row groups.
+
 The round trip ``T`` is the number of cycles from a credit on ``band_credit`` to
 its word on ``band_valid``. Latency is fixed, and the bound below holds, when
 every word arrives exactly ``T = BAND_LOOKAHEAD - 2`` cycles after its credit.

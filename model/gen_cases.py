@@ -24,6 +24,7 @@ D5_OFFSETS = [-40, -1, 0, 1, 40]
 BACKTOBACK_OFFSETS = [-2000, -1, 0, 1, 2000]
 LASTCOL_OFFSETS = [-8, -1, 0, 1, 2000]
 SPECIAL_OFFSETS = [-128, -64, 0, 64, 128]
+LANES_OFFSETS = [-1200, -600, 0, 600, 1200]
 
 # BF16 constants
 ONE = 0x3F80
@@ -62,6 +63,16 @@ def random_job(name, groups, offsets):
     rows = model.LANES * groups
     coef = [[source.bf16() for _ in range(rows)] for _ in offsets]
     x = {column: source.bf16() for column in range(rows)}
+    return model.Job(groups, list(offsets), coef, x)
+
+
+def full_job(name, groups, offsets):
+    """Random coefficients, and a random x at every column of the refill words."""
+    source = Source(name)
+    rows = model.LANES * groups
+    first, last, _ = model.vector_word_range(groups, offsets)
+    coef = [[source.bf16() for _ in range(rows)] for _ in offsets]
+    x = {column: source.bf16() for column in range(4 * first, 4 * last + 4)}
     return model.Job(groups, list(offsets), coef, x)
 
 
@@ -137,6 +148,97 @@ def special_job(name):
             coef[diagonal][row] = coefficient
             x[row + offsets[diagonal]] = value
     return model.Job(groups, list(offsets), coef, x)
+
+
+# Rows of p_special_lanes beyond SPECIAL_ROWS: sums and products at the flush
+# boundary, where only a sum with a nonzero fraction below 2^-126 shows a
+# boundary that is off by one.
+BOUNDARY_ROWS = [
+    ("sum exactly 2^-126", [(0x2080, 0x2000), (0xA000, 0x2000), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE)], 0x00800000),
+    ("sum just above 2^-126", [(0x2090, 0x2000), (0xA000, 0x2000), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE)], 0x00A00000),
+    ("sum of 0.75 times 2^-126 flushed", [(0x2060, 0x2000), (0xA000, 0x2000), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE)], 0x00000000),
+    ("negative sum below 2^-126 flushed", [(0xA060, 0x2000), (0x2000, 0x2000), (MINUS_ZERO, ONE), (MINUS_ZERO, ONE), (MINUS_ZERO, ONE)], 0x80000000),
+    ("sum just below 2^-126 flushed", [(0x207F, 0x2000), (0xA000, 0x2000), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE)], 0x00000000),
+    ("sum falls below 2^-126 and climbs back", [(0x2060, 0x2000), (0xA000, 0x2000), (0x2000, 0x2000), (ZERO, ONE), (ZERO, ONE)], 0x00800000),
+    ("product just below 2^-126", [(0x1FFF, 0x2000), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE)], 0x00000000),
+    ("product just above 2^-126", [(0x2001, 0x2000), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE)], 0x00810000),
+]
+
+
+def bf16_power(exponent, fraction=0, sign=0):
+    """BF16 of (1 + fraction/128) * 2^exponent."""
+    return (sign << 15) | ((127 + exponent) << 7) | fraction
+
+
+def sticky_rows():
+    """Rows whose sum rounds on the sticky bit alone.
+
+    The first two products build s = 1 + 2^(j-21) + 2^(j-23), whose lowest set
+    bit is significand bit j, and the third adds or subtracts a value 2^(j+3)
+    larger, so that s is aligned with its bit j+2 as the round bit and bit j as
+    the only sticky bit. A row is kept only when dropping bit j of s changes the
+    result.
+    """
+    rows = []
+    for bit in range(22):
+        if bit == 21:
+            pairs = [(bf16_power(0, 0x20), ONE), (ZERO, ONE)]
+        else:
+            pairs = [(ONE, ONE), (bf16_power(bit - 21, 0x20), ONE)]
+        partial = model.add(model.multiply(*pairs[0]), model.multiply(*pairs[1]))
+        for sign, fraction, kind in ((0, 0, "added to"), (1, 0x40, "subtracted from")):
+            large = bf16_power(bit + 3, fraction, sign)
+            expected = model.add(partial, model.multiply(large, ONE))
+            if expected == model.add(partial & ~(1 << bit), model.multiply(large, ONE)):
+                continue
+            rows.append((f"sticky bit {bit} {kind} a larger value",
+                         pairs + [(large, ONE), (ZERO, ONE), (ZERO, ONE)], expected))
+    return rows
+
+
+def lanes_job():
+    """p_special_lanes: every directed row in all four lanes, as given and with
+    coefficient and value swapped. Group 2i holds row i as given and group
+    2i+1 holds it swapped, the same in each of its four lanes. The sticky rows
+    follow, one group each. The offsets lie 600 columns apart, more than the
+    job's rows, so no two reads share a column.
+    """
+    directed = SPECIAL_ROWS + BOUNDARY_ROWS
+    sticky = sticky_rows()
+    groups = 2 * len(directed) + len(sticky)
+    offsets = LANES_OFFSETS
+    rows = model.LANES * groups
+    coef = [[0] * rows for _ in offsets]
+    x = {}
+    for number, (_, pairs, _) in enumerate(directed):
+        for swapped in range(2):
+            group = 2 * number + swapped
+            for lane in range(model.LANES):
+                row = model.LANES * group + lane
+                for diagonal, (coefficient, value) in enumerate(pairs):
+                    if swapped:
+                        coefficient, value = value, coefficient
+                    coef[diagonal][row] = coefficient
+                    x[row + offsets[diagonal]] = value
+    for number, (_, pairs, _) in enumerate(sticky):
+        for lane in range(model.LANES):
+            row = model.LANES * (2 * len(directed) + number) + lane
+            for diagonal, (coefficient, value) in enumerate(pairs):
+                coef[diagonal][row] = coefficient
+                x[row + offsets[diagonal]] = value
+    return model.Job(groups, list(offsets), coef, x)
+
+
+def full_offsets(name):
+    """32 distinct offsets from -2,000 to 2,000, drawn from the name's seed,
+    with the last two set to 1,984 and 1,990. Offset 30 then has bit 4 clear
+    and lies within four words of offset 31, so its word is the one that a
+    credit waits for, and offset 31 is positive, so its sign bit matters."""
+    source = Source(name)
+    chosen = {-2000}
+    while len(chosen) < 30:
+        chosen.add(-2000 + source.below(3900))
+    return sorted(chosen) + [1984, 1990]
 
 
 def hex_lines(words, digits):
@@ -255,6 +357,34 @@ def build_p_lastcol(folder):
         RANDOM_NOTE, seed_note(["p_lastcol/job0"])])
 
 
+def build_p_special_lanes(folder):
+    directed = SPECIAL_ROWS + BOUNDARY_ROWS
+    write_partition(folder, [lanes_job()], [
+        "The directed rows of p_special and rows at the flush boundary, each in all",
+        "four lanes and on both operands: group 2i holds directed row i in its four",
+        "lanes, and group 2i+1 holds the same row with coefficient and value swapped.",
+        f"Directed rows 0 to {len(SPECIAL_ROWS) - 1} are SPECIAL_ROWS and rows {len(SPECIAL_ROWS)} to "
+        f"{len(directed) - 1} are BOUNDARY_ROWS in the generator.",
+        f"Groups {2 * len(directed)} and later hold the {len(sticky_rows())} rows of sticky_rows(), one group each,",
+        "whose sums round on the sticky bit alone.",
+        "Offsets lie 600 columns apart so that every row reads its own five columns.",
+        "x is zero at every column that no row reads."])
+
+
+def build_p_full(folder):
+    names = [f"p_full/job{number}" for number in range(2)]
+    offsets = full_offsets("p_full")
+    jobs = [full_job(name, 32, offsets) for name in names]
+    write_partition(folder, jobs, [
+        "Two jobs back to back with a full table of 32 offsets, so that both job",
+        "sets hold 32 entries. The offsets are drawn from the seed of p_full between",
+        "-2,000 and 2,000, with the last two at 1,984 and 1,990.",
+        "Coefficients and x are random BF16 values with exponents from 2^-4 to 2^4,",
+        "and x is set at every column of the refill words, so that every diagonal",
+        "reads nonzero values.",
+        seed_note(["p_full"] + names)])
+
+
 def build_c_workload(folder):
     write_cluster_readme(folder, "Each partition runs the peak workload with its own data.")
     for part in range(model.PARTITIONS):
@@ -278,6 +408,8 @@ CASES = {
     "p_special": build_p_special,
     "p_backtoback": build_p_backtoback,
     "p_lastcol": build_p_lastcol,
+    "p_special_lanes": build_p_special_lanes,
+    "p_full": build_p_full,
     "c_workload": build_c_workload,
 }
 

@@ -43,6 +43,16 @@ module partition_tb;
   localparam int RESET_CYCLES = 6;
   localparam int BURST_SIZE = 16;
   localparam int BURST_WAIT = 40;
+
+  // credit rule margins
+  // A vector word on vec_valid in cycle v is in the window from v + 2, and a
+  // credit may not name it before then. A credit that waits for it is due back
+  // on the pins by v + 4 at the latest, which leaves two cycles for the credit
+  // decision and its port register.
+  localparam int VECTOR_USABLE = 2;
+  localparam int CREDIT_SETTLE = 4;
+  localparam int ROTATION = 4;
+  localparam int VECTOR_SLOW = 40;
   localparam logic [63:0] JUNK = 64'hdead_beef_0bad_f00d;
 
   // band sender modes
@@ -152,6 +162,10 @@ module partition_tb;
   int band_cycle [0:BAND_DEPTH-1];
   int vector_cycle [0:VECTOR_DEPTH-1];
   int group_last_word [0:GROUP_DEPTH-1];
+  int band_position [0:BAND_DEPTH-1];
+  int band_credit_cycle [0:BAND_DEPTH-1];
+  int job_band_start [0:MAX_JOBS-1];
+  int job_head_need [0:MAX_JOBS-1];
 
   // run state
   string test_name;
@@ -173,6 +187,12 @@ module partition_tb;
   int band_allowed;
   int band_sent;
   bit band_burst;
+  int band_lookahead;
+
+  // credit rule
+  bit credit_holds_checked;
+  bit credit_timing_checked;
+  int credit_result_reference;
 
   // vector sender
   int vector_credits;
@@ -181,6 +201,7 @@ module partition_tb;
   int vector_sent;
   int vector_gap;
   int vector_throttle_from;
+  int vector_throttle_to;
   int vector_last_cycle;
   int first_vector_cycle;
   bit vector_hold;
@@ -319,6 +340,8 @@ module partition_tb;
     group_base = 0;
     case_macs = 0;
     for (int job = 0; job < job_count; job++) begin
+      job_band_start[job] = band_index;
+      job_head_need[job] = -1;
       groups = int'(job_words[position]);
       diagonals = int'(job_words[position+1]);
       if (groups < 1 || groups > 65535 || diagonals < 5 || diagonals > 32) begin
@@ -351,6 +374,9 @@ module partition_tb;
               column = 4 * group + job_offsets[job][diagonal];
               band_needs[band_index] = vector_base + floor_quarter(column) - floor_quarter(job_offsets[job][0])
                                        + ((column & 3) != 0 ? 1 : 0);
+              band_position[band_index] = ROTATION * rotation + slot;
+              if (group < 4 && band_needs[band_index] > job_head_need[job])
+                job_head_need[job] = band_needs[band_index];
               if (band_needs[band_index] >= vector_base + width)
                 fail($sformatf("case %s: group %0d diagonal %0d needs a word past the refill", name, group, diagonal));
               if (diagonal == diagonals - 1)
@@ -403,6 +429,7 @@ module partition_tb;
     rewind();
     band_outstanding = 0;
     band_limit = 8;
+    band_lookahead = 8;
     vector_credits = 0;
     vector_returned = 0;
     vector_spend = 0;
@@ -474,6 +501,8 @@ module partition_tb;
     end
     if (cfg_pending_addr == BAND_LIMIT)
       band_limit = int'(cfg_pending_wdata);
+    if (cfg_pending_addr == BAND_LOOKAHEAD)
+      band_lookahead = int'(cfg_pending_wdata);
   endtask
 
   // band credits
@@ -486,14 +515,50 @@ module partition_tb;
       band_pending.push_back(cycle);
       if (band_outstanding > band_limit)
         fail($sformatf("%0d band credits outstanding, limit %0d", band_outstanding, band_limit));
-      if (band_granted > band_allowed) begin
+      if (band_granted > band_allowed)
         fail($sformatf("band credit %0d with only %0d words started", band_granted, band_allowed));
-      end else begin
-        int needed;
-        needed = band_needs[band_granted-1];
-        if (needed >= vector_sent || vector_cycle[needed] >= cycle)
-          fail($sformatf("band credit for word %0d before vector word %0d was sent", band_granted - 1, needed));
-      end
+      else
+        check_credit(band_granted - 1);
+    end
+  endtask
+
+  // A vector word counts as in the window VECTOR_USABLE cycles after it was
+  // on vec_valid
+  function automatic bit vector_usable(input int word, input int when);
+    return word < vector_sent && vector_cycle[word] <= when - VECTOR_USABLE;
+  endfunction
+
+  // check one band credit against the window and the schedule
+  task automatic check_credit(input int word);
+    int job;
+    int needed;
+    int gap;
+    band_credit_cycle[word] = cycle;
+    needed = band_needs[word];
+    job = 0;
+    while (job_band_end[job] <= word)
+      job++;
+    if (!vector_usable(needed, cycle))
+      fail($sformatf("band credit for word %0d before vector word %0d was in the window", word, needed));
+
+    // the first credit of a job waits for its first four row groups
+    if (word == job_band_start[job]) begin
+      if (!vector_usable(job_head_need[job], cycle))
+        fail($sformatf("first band credit of job %0d before vector word %0d of its first four row groups was in the window",
+                       job, job_head_need[job]));
+      return;
+    end
+
+    // Later credits follow the schedule, held in whole rotations. A hold needs
+    // a reason: the vector word, or a limit below the round trip plus two.
+    gap = cycle - band_credit_cycle[word-1] - (band_position[word] - band_position[word-1]);
+    if (gap < 0 || gap % ROTATION != 0) begin
+      fail($sformatf("band credit for word %0d %0d cycles after word %0d, schedule gives %0d plus whole rotations",
+                     word, cycle - band_credit_cycle[word-1], word - 1, band_position[word] - band_position[word-1]));
+    end else if (gap > 0 && credit_holds_checked && band_limit >= band_lookahead
+                 && vector_usable(needed, cycle - ROTATION - CREDIT_SETTLE + VECTOR_USABLE)) begin
+      fail($sformatf("band credit for word %0d held %0d rotations, its vector word %0d was on vec_valid in cycle %0d",
+                     word, gap / ROTATION, needed, vector_cycle[needed]));
     end
   endtask
 
@@ -529,6 +594,7 @@ module partition_tb;
           fail($sformatf("result beat %0d (job %0d, group %0d, beat %0d): got %h, expected %h", result_count, job,
                          group - (job == 0 ? 0 : job_result_end[job-1] / 2), result_count % 2, res_data, result_beats[result_count]));
         if (result_count % 2 == 0) begin
+          check_credit_to_result(group);
           if (cycle - group_start_cycle < GROUP_SPACING)
             fail($sformatf("group %0d starts %0d cycles after the previous one", group, cycle - group_start_cycle));
           group_start_cycle = cycle;
@@ -552,6 +618,22 @@ module partition_tb;
     end else if (result_count % 2 == 1 && beat_cycle == cycle - 1) begin
       fail($sformatf("group %0d has no second beat", result_count / 2));
     end
+  endtask
+
+  // A group leaves a fixed distance after the issue of its last word, which
+  // follows that word's credit by exactly BAND_LOOKAHEAD cycles.
+  task automatic check_credit_to_result(input int group);
+    int word;
+    int distance;
+    word = group_last_word[group];
+    if (!credit_timing_checked || word >= band_granted)
+      return;
+    distance = cycle - band_credit_cycle[word] - band_lookahead;
+    if (credit_result_reference < 0)
+      credit_result_reference = distance;
+    else if (distance != credit_result_reference)
+      fail($sformatf("group %0d leaves %0d cycles after the credit of its last word, %0d plus BAND_LOOKAHEAD %0d expected",
+                     group, cycle - band_credit_cycle[word], credit_result_reference, band_lookahead));
   endtask
 
   task automatic check_latency(input int group, input int latency);
@@ -643,7 +725,8 @@ module partition_tb;
         vec_send_valid <= 1;
         vec_send_data <= JUNK;
       end else if (!vector_hold && vector_sent < vector_allowed
-                   && (vector_sent < vector_throttle_from || next - vector_last_cycle >= vector_gap)) begin
+                   && (vector_sent < vector_throttle_from || vector_sent >= vector_throttle_to
+                       || next - vector_last_cycle >= vector_gap)) begin
         vector_credits--;
         vec_send_valid <= 1;
         vec_send_data <= vector_words[vector_sent];
@@ -1000,6 +1083,28 @@ module partition_tb;
     run_case(test_name, LATENCY_FIXED, 0);
   endtask
 
+  // run the specials again, in every lane and on both operands
+  task automatic test_special();
+    test_case("p_special");
+    load_case("p_special_lanes");
+    run_case("special lanes", LATENCY_FIXED, 0);
+  endtask
+
+  // Two full tables of 32 offsets follow the back-to-back jobs. The refill of
+  // the first job slows to one word in VECTOR_SLOW cycles after its first
+  // four row groups, so that its credits wait on vector words.
+  task automatic test_backtoback();
+    test_case("p_backtoback");
+    load_case("p_full");
+    $display("backtoback: full tables, refill of job 0 slowed after word %0d", job_head_need[0]);
+    vector_throttle_from = job_head_need[0] + 1;
+    vector_throttle_to = job_vector_end[0];
+    vector_gap = VECTOR_SLOW;
+    run_case("full tables", LATENCY_BOUNDED, 0);
+    vector_throttle_from = 1 << 30;
+    vector_throttle_to = 1 << 30;
+  endtask
+
   task automatic test_reset();
     start_bench();
     load_case("p_short");
@@ -1149,11 +1254,15 @@ module partition_tb;
     for (int d = 0; d < 4; d++)
       push_ok(job_offsets[0][d]);
     write_refused(START, 1);
+    write_refused(START, 0);
     read_expect(STATUS, IDLE);
     push_ok(job_offsets[0][4]);
+    write_ok(START, 0);
+    read_expect(STATUS, IDLE);
     write_ok(NEXT_GROUPS, 0);
     shadow_groups = 0;
     write_refused(START, 1);
+    write_refused(START, 0);
     read_expect(STATUS, IDLE);
     check_shadow("after refused STARTs");
     write_ok(NEXT_CLEAR, 1);
@@ -1172,8 +1281,29 @@ module partition_tb;
     check_shadow("next set while job 0 runs");
     write_refused(BAND_LOOKAHEAD, 8);
     write_refused(BAND_LIMIT, 8);
+
+    // fill the other set to 32 entries, mixing the sign and every offset bit
+    $display("config: full table in the second set");
+    push_ok(-2000);
+    for (int i = 1; i < 31; i++)
+      push_ok(-2000 + 129 * i - (i % 3));
+    push_ok(2000);
+    push_refused(2000);
+    check_shadow("second set full");
+    write_refused(START, 0);
+    write_ok(NEXT_GROUPS, 7);
+    shadow_groups = 7;
+    write_ok(START, 0);
+    read_expect(STATUS, ACTIVE);
+    write_ok(NEXT_CLEAR, 1);
+    write_ok(NEXT_GROUPS, 0);
+    shadow_groups = 0;
+    shadow_clear();
+    check_shadow("second set cleared");
+
     configure_job(1);
     read_expect(STATUS, ACTIVE | QUEUED);
+    write_refused(START, 0);
     write_refused(START, 1);
     write_refused(NEXT_GROUPS, 7);
     write_refused(NEXT_PUSH, 100);
@@ -1215,7 +1345,29 @@ module partition_tb;
     write_ok(BAND_LOOKAHEAD, 64);
     write_ok(BAND_LIMIT, 64);
     band_mode = SEND_BURST;
+    credit_holds_checked = 0;
+    credit_timing_checked = 0;
     run_case("senders bursty", LATENCY_FREE, 0);
+    credit_holds_checked = 1;
+    credit_timing_checked = 1;
+
+    $display("senders: longest look-ahead, sender answering in 6");
+    write_ok(BAND_LOOKAHEAD, 128);
+    write_ok(BAND_LIMIT, 128);
+    band_mode = SEND_FIXED;
+    band_delay = 6;
+    latency_reference = exact_latency;
+    latency_shift = 120;
+    run_case("senders look-ahead 128 early", LATENCY_SHIFTED, 0);
+
+    // hold on vector words while credits run 128 cycles ahead
+    $display("senders: longest look-ahead, throttled refill");
+    band_delay = 126;
+    vector_throttle_from = 14;
+    vector_gap = 12;
+    run_case("senders look-ahead 128 throttled", LATENCY_FIXED, 0);
+    vector_throttle_from = 1 << 30;
+    write_ok(BAND_LIMIT, 8);
 
     $display("senders: shortest look-ahead, exact sender");
     write_ok(BAND_LOOKAHEAD, 4);
@@ -1245,8 +1397,31 @@ module partition_tb;
     run_case("senders throttled", LATENCY_BOUNDED, 0);
     vector_throttle_from = 1 << 30;
 
+    // sweep every look-ahead with an exact sender
+    $display("senders: look-ahead 4 to 128 with a sender answering in BAND_LOOKAHEAD - 2, case p_special");
+    load_case("p_special");
+    for (int lookahead = 4; lookahead <= 128; lookahead++) begin
+      write_ok(BAND_LOOKAHEAD, lookahead);
+      write_ok(BAND_LIMIT, lookahead);
+      band_delay = lookahead - 2;
+      latency_reference = exact_latency;
+      latency_shift = 0;
+      run_case($sformatf("senders look-ahead %0d", lookahead), LATENCY_SHIFTED, 0);
+    end
+    write_ok(BAND_LOOKAHEAD, 8);
+    write_ok(BAND_LIMIT, 8);
+    load_case("p_short");
+    band_delay = 6;
+
+    $display("senders: limit 4, exact sender");
+    write_ok(BAND_LIMIT, 4);
+    credit_holds_checked = 0;
+    run_case("senders limit 4", LATENCY_FREE, 0);
+    write_ok(BAND_LIMIT, 8);
+
     $display("senders: slow sender");
     band_delay = 9;
+    credit_timing_checked = 0;
     run_case("senders slow", LATENCY_FREE, 0);
     if (latency_max <= exact_latency)
       fail("senders: a slow sender caused no hold");
@@ -1402,11 +1577,16 @@ module partition_tb;
     vector_returned = 0;
     vector_gap = 1;
     vector_throttle_from = 1 << 30;
+    vector_throttle_to = 1 << 30;
     vector_hold = 0;
     vector_spend = 0;
     latency_mode = LATENCY_FREE;
     latency_reference = -1;
     latency_shift = 0;
+    band_lookahead = 8;
+    credit_holds_checked = 1;
+    credit_timing_checked = 1;
+    credit_result_reference = -1;
     group_start_cycle = -1000;
     beat_cycle = -1000;
     cfg_pending = 0;
@@ -1424,15 +1604,15 @@ module partition_tb;
     cycle_limit = 60000;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
-    if (test_name == "workload")
+    if (test_name == "workload" || test_name == "senders")
       cycle_limit = 100000;
     $display("bench: test %s, clock period %0.3f ns", test_name, period_ns);
 
     case (test_name)
       "workload": test_workload();
       "d5": test_case("p_d5");
-      "special": test_case("p_special");
-      "backtoback": test_case("p_backtoback");
+      "special": test_special();
+      "backtoback": test_backtoback();
       "lastcol": test_case("p_lastcol");
       "reset": test_reset();
       "config": test_config();
