@@ -45,7 +45,8 @@
       "+test=reset_clk",
       "+test=reset_pclk",
       "+test=bist",
-      "+test=short"
+      "+test=short",
+      "+test=partition_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -506,7 +506,7 @@ Memory ``m`` is memory ``m mod 9`` of partition ``m div 9``, numbered as the
 bits of ``bist_fail``. The memory test runs March C- (``w0``; up ``r0 w1``; up
 ``r1 w0``; down ``r0 w1``; down ``r1 w0``; ``r0``) on all 72 memories at once.
 ``BIST_FAIL*`` and the done and failed bits are cleared when a test starts and
-are set when it ends.
+are set when it ends. Reads of ``BIST_START`` return 0.
 
 An APB access is refused with ``pslverr`` in these cases:
 
