@@ -257,7 +257,8 @@ simulations of the schedule.
      - A write of 1 to an error bit of ``STATUS`` in the cycle in which a new
        error sets it had no stated outcome.
      - low
-     - The new error wins, as the interface now states.
+     - The interface states the outcome in pin cycles: an error caused in the
+       cycle after the write's ``cfg_valid``, or later, sets the bit again.
      - ``partition:protocol``
 
 The reviewer also worked these cases and found that they held: the band word

@@ -291,7 +291,9 @@ the finished job used then becomes the ``NEXT_`` set, reading as empty
      - 0x4 after the credits return
      - bit 0 ``ACTIVE``, bit 1 ``QUEUED``, bit 2 ``IDLE`` (as ``sts_idle``),
        bit 3 ``BAND_ERROR``, bit 4 ``VEC_ERROR``. Writing 1 to bit 3 or 4
-       clears it, unless a new error sets it in the same cycle, which wins.
+       clears it. An error caused by a word on the pins in the cycle after
+       the write's ``cfg_valid``, or later, sets the bit again. One caused in
+       the cycle of ``cfg_valid``, or earlier, is cleared by the write.
    * - 0x08
      - ``NEXT_GROUPS``
      - RW

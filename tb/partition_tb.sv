@@ -43,6 +43,7 @@ module partition_tb;
   localparam int RESET_CYCLES = 6;
   localparam int BURST_SIZE = 16;
   localparam int BURST_WAIT = 40;
+  localparam int READBACK_LAST = 18;
 
   // credit rule margins
   // A vector word on vec_valid in cycle v is in the window from v + 2, and a
@@ -964,7 +965,7 @@ module partition_tb;
   endfunction
 
   // reset in mid-traffic
-  task automatic reset_in_traffic(input bit words_after);
+  task automatic reset_in_traffic(input bit words_after, input int length);
     int waited;
     waited = 0;
     while (!(result_count >= 16 && band_outstanding > 0 && vector_sent > 0 && vector_sent < vector_allowed)) begin
@@ -981,8 +982,8 @@ module partition_tb;
     cfg_valid = 1;
     cfg_write = 0;
     cfg_addr = STATUS;
-    $display("reset: rst_n low at cycle %0d, %0d band credits and %0d vector words out, %0d beats out",
-             cycle + 1, band_outstanding, vector_allowed - vector_sent, result_count);
+    $display("reset: rst_n low at cycle %0d (length %0d), %0d band credits and %0d vector words out, %0d beats out",
+             cycle + 1, length, band_outstanding, vector_allowed - vector_sent, result_count);
 
     // offer words and a write all through the reset
     @(negedge clk);
@@ -993,7 +994,7 @@ module partition_tb;
     cfg_wdata = 32'h77;
     band_force_valid = 1;
     vec_force_valid = 1;
-    tick(RESET_CYCLES);
+    tick(length);
 
     // access the port in the first cycle after the reset
     rst_n = 1;
@@ -1018,6 +1019,28 @@ module partition_tb;
       fail($sformatf("reset: STATUS %h in the first cycle after reset, expected 0", cfg_last_rdata));
   endtask
 
+  // reset with a write in the first cycle after it
+  task automatic reset_pulse(input int length);
+    int responses;
+    @(negedge clk);
+    rst_n = 0;
+    tick(length);
+    rst_n = 1;
+    cfg_valid = 1;
+    cfg_write = 1;
+    cfg_addr = NEXT_GROUPS;
+    cfg_wdata = 5;
+    responses = cfg_responses;
+    @(negedge clk);
+    cfg_valid = 0;
+    cfg_write = 0;
+    tick(3);
+    if (cfg_responses != responses + 1)
+      fail("reset: no response to the write in the first cycle after reset");
+    else if (cfg_last_error)
+      fail("reset: write in the first cycle after reset refused");
+  endtask
+
   // March C- on the memory test port
   task automatic bist_step(input bit write, input bit read, input int address, input bit data);
     @(negedge clk);
@@ -1025,6 +1048,40 @@ module partition_tb;
     bist_read = read;
     bist_addr = address[6:0];
     bist_data = data;
+  endtask
+
+  // A memory fails a read unless the word at the address equals the background.
+  // Every staging line holds a band word, none of them uniform. Window slot k
+  // is bank k mod 8, address k div 8, and slots not written since March C-
+  // still hold zeros.
+  function automatic logic [8:0] stream_fail(input int address, input bit background);
+    logic [8:0] mask;
+    logic [63:0] word;
+    mask = 9'd1;
+    for (int b = 0; b < 8; b++) begin
+      word = 64'd0;
+      for (int slot = 8 * address + b; slot < vector_sent; slot += WINDOW_SLOTS)
+        word = vector_words[slot];
+      mask[1+b] = word != {64{background}};
+    end
+    return mask;
+  endfunction
+
+  task automatic bist_readback(input int address, input bit background);
+    @(negedge clk);
+    bist_mode = 1;
+    tick(2);
+    if (bist_fail != 0)
+      fail($sformatf("bist: bist_fail %h after bist_mode rose", bist_fail));
+    bist_step(0, 1, address, background);
+    bist_step(0, 0, 0, 0);
+    tick(8);
+    if (bist_fail !== stream_fail(address, background))
+      fail($sformatf("bist: read of address %0d against %0d gives bist_fail %h, expected %h",
+                     address, background, bist_fail, stream_fail(address, background)));
+    @(negedge clk);
+    bist_mode = 0;
+    tick(2);
   endtask
 
   task automatic march();
@@ -1125,7 +1182,7 @@ module partition_tb;
     configure_job(0);
     wait_status(ACTIVE | QUEUED, ACTIVE, "job 0 active");
     configure_job(1);
-    reset_in_traffic(0);
+    reset_in_traffic(0, RESET_CYCLES);
     wait_credits_home("reset");
     read_expect(STATUS, IDLE);
     read_expect(NEXT_GROUPS, 0);
@@ -1142,12 +1199,42 @@ module partition_tb;
     configure_job(0);
     wait_status(ACTIVE | QUEUED, ACTIVE, "job 0 active");
     configure_job(1);
-    reset_in_traffic(1);
+    reset_in_traffic(1, RESET_CYCLES);
     wait_credits_home("reset");
     read_expect(NEXT_GROUPS, 5);
     read_expect(STATUS, IDLE | BAND_ERROR | VECTOR_ERROR);
     write_ok(STATUS, BAND_ERROR | VECTOR_ERROR);
     read_expect(STATUS, IDLE);
+
+    // reset for a single cycle in mid-traffic
+    $display("reset: one-cycle reset, an access in the first cycle after it");
+    write_ok(BAND_LOOKAHEAD, 12);
+    write_ok(BAND_LIMIT, 10);
+    band_delay = 10;
+    rewind();
+    configure_job(0);
+    wait_status(ACTIVE | QUEUED, ACTIVE, "job 0 active");
+    configure_job(1);
+    reset_in_traffic(0, 1);
+    band_delay = 6;
+    read_expect(NEXT_GROUPS, 0);
+    read_expect(ACTIVE_COUNT, 0);
+    read_expect(BAND_LOOKAHEAD, 8);
+    read_expect(BAND_LIMIT, 8);
+
+    // reset again while the window returns its credits
+    tick(WINDOW_SLOTS / 3);
+    $display("reset: one-cycle reset with %0d of %0d vector credits home", vector_credits, WINDOW_SLOTS);
+    if (vector_credits == 0 || vector_credits >= WINDOW_SLOTS)
+      fail("reset: vector credits not in mid-return");
+    reset_pulse(1);
+    wait_credits_home("reset");
+    read_expect(NEXT_GROUPS, 5);
+    read_expect(NEXT_COUNT, 0);
+    read_expect(BAND_LOOKAHEAD, 8);
+    read_expect(BAND_LIMIT, 8);
+    read_expect(STATUS, IDLE);
+    write_ok(NEXT_GROUPS, 0);
 
     // run the whole case afterwards
     $display("reset: full run after the resets");
@@ -1222,6 +1309,18 @@ module partition_tb;
     push_refused(-10);
     push_ok(0);
     check_shadow("after pushes");
+
+    // take the offset from bits 11:0 alone
+    write_ok(NEXT_PUSH, 32'hfff0_0007);
+    shadow_offsets[shadow_count] = 7;
+    shadow_count++;
+    push_refused(32'h0000_7007);
+    push_refused(32'h0000_1ff8);
+    write_ok(NEXT_GROUPS, 32'h1234_0028);
+    shadow_groups = 32'h28;
+    check_shadow("after pushes with high bits set");
+    write_ok(NEXT_GROUPS, 32'hbeef);
+    shadow_groups = 32'hbeef;
     write_ok(NEXT_CLEAR, 1);
     shadow_clear();
 
@@ -1428,6 +1527,7 @@ module partition_tb;
   endtask
 
   task automatic test_bist();
+    logic [8:0] expected_fail;
     start_bench();
     load_case("p_short");
     band_mode = SEND_FIXED;
@@ -1442,6 +1542,7 @@ module partition_tb;
     for (int d = 0; d < job_diagonals[0]; d++)
       write_ok(NEXT_PUSH, job_offsets[0][d]);
     write_refused(START, 1);
+    write_refused(START, 0);
     read_expect(STATUS, IDLE);
     read_expect(NEXT_COUNT, job_diagonals[0]);
     write_ok(NEXT_CLEAR, 1);
@@ -1488,6 +1589,56 @@ module partition_tb;
 
     // run the streams afterwards
     run_case("bist", LATENCY_FIXED, 0);
+
+    // Read the run's words back through the test port. Each read starts a
+    // test of its own, so that bist_fail shows that read alone.
+    $display("bist: reading back the words of the run at cycle %0d", cycle);
+    bist_fail_allowed = 1;
+    for (int address = 0; address <= READBACK_LAST; address++) begin
+      for (int background = 0; background < 2; background++)
+        bist_readback(address, background);
+    end
+    bist_readback(127, 0);
+    bist_readback(127, 1);
+
+    // reset while the test owns the memories, and read in the first cycle after it
+    $display("bist: reset during the memory test at cycle %0d", cycle);
+    @(negedge clk);
+    bist_mode = 1;
+    tick(2);
+    bist_step(0, 1, 1, 1);
+    bist_step(0, 0, 0, 0);
+    tick(8);
+    if (bist_fail == 0)
+      fail("bist: read before the reset found no mismatch");
+    expected_fail = stream_fail(0, 0);
+    rst_n = 0;
+    tick(RESET_CYCLES);
+    rst_n = 1;
+    bist_read = 1;
+    bist_addr = 7'd0;
+    bist_data = 0;
+    @(negedge clk);
+    bist_read = 0;
+    tick(8);
+    if (bist_fail !== expected_fail)
+      fail($sformatf("bist: read in the first cycle after reset gives bist_fail %h, expected %h",
+                     bist_fail, expected_fail));
+
+    // clear the result with a new test before the streams run again
+    @(negedge clk);
+    bist_mode = 0;
+    tick(2);
+    @(negedge clk);
+    bist_mode = 1;
+    tick(4);
+    @(negedge clk);
+    bist_mode = 0;
+    tick(2);
+    bist_fail_allowed = 0;
+    wait_credits_home("bist");
+    read_expect(STATUS, IDLE);
+    run_case("bist after reset", LATENCY_FIXED, 0);
   endtask
 
   task automatic test_protocol();
@@ -1540,6 +1691,71 @@ module partition_tb;
     run_jobs(1);
     finish_jobs("protocol", BAND_ERROR);
     write_ok(STATUS, BAND_ERROR);
+    read_expect(STATUS, IDLE);
+
+    // Clear each error flag while a new error arrives near the write. An error
+    // two or more cycles before the request is cleared, and one two or more
+    // cycles after it is kept. Nearer errors are printed and not judged,
+    // because the interface does not say in which pin cycle the clear acts.
+    $display("protocol: error flags cleared against new errors");
+    clear_sweep(BAND_ERROR);
+    @(negedge clk);
+    bist_mode = 1;
+    tick(2);
+    clear_sweep(VECTOR_ERROR);
+    @(negedge clk);
+    bist_mode = 0;
+    tick(2);
+    read_expect(STATUS, IDLE);
+  endtask
+
+  // Offer a word that sets one error flag: a band word with no credit, or a
+  // vector word on a credit while the memory test runs
+  task automatic offer_error(input logic [31:0] flag, input bit offer);
+    band_force_valid = offer && flag == BAND_ERROR;
+    vec_force_valid = offer && flag == VECTOR_ERROR;
+    if (vec_force_valid)
+      vector_credits--;
+  endtask
+
+  task automatic clear_sweep(input logic [31:0] flag);
+    logic [31:0] status;
+    string kept;
+    kept = "";
+    for (int offset = -3; offset <= 3; offset++) begin
+      @(negedge clk);
+      offer_error(flag, 1);
+      @(negedge clk);
+      offer_error(flag, 0);
+      tick(4);
+      read_register(STATUS, status);
+      if ((status & flag) == 0)
+        fail($sformatf("protocol: STATUS %h after an error, flag %h not set", status, flag));
+
+      // write the clear with the error offset cycles from its request
+      for (int step = -3; step <= 3; step++) begin
+        offer_error(flag, step == offset);
+        cfg_valid = step == 0;
+        cfg_write = step == 0;
+        cfg_addr = STATUS;
+        cfg_wdata = flag;
+        @(negedge clk);
+      end
+      offer_error(flag, 0);
+      cfg_valid = 0;
+      cfg_write = 0;
+      tick(4);
+      if (cfg_last_error)
+        fail("protocol: STATUS write refused");
+      read_register(STATUS, status);
+      kept = {kept, $sformatf(" %0d:%0d", offset, (status & flag) != 0)};
+      if (offset <= -2 && (status & flag) != 0)
+        fail($sformatf("protocol: flag %h kept after an error %0d cycles before the clear", flag, -offset));
+      if (offset >= 2 && (status & flag) == 0)
+        fail($sformatf("protocol: flag %h lost to a clear %0d cycles before the error", flag, offset));
+    end
+    $display("protocol: flag %h kept, by error cycle from the write request:%s", flag, kept);
+    write_ok(STATUS, flag);
     read_expect(STATUS, IDLE);
   endtask
 
