@@ -306,7 +306,11 @@ views. ``pclk`` reaches only the APB block in the north strip.
 Both resets are synchronous and active low. ``rst_n`` resets the ``clk`` domain
 and ``presetn`` the ``pclk`` domain. ``rst_n`` reaches each partition through
 the same two register stages as the streams, while the port registers use the
-port's ``rst_n`` directly, so no port accepts a word while the reset is low.
+port's ``rst_n`` directly. The port registers also drop every word while
+either delayed copy of the reset is low, so no word reaches a partition in its
+first two cycles out of reset, even after a reset of one cycle. The outbound
+stages are cleared over the same window, so no stale credit or result leaves
+the cluster.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~

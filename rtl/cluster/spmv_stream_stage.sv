@@ -17,14 +17,20 @@ module spmv_stream_stage (
   output logic        vec_credit_out
 );
 
+  logic rst_late_n;
+
   // delay the reset toward the partition
   always_ff @(posedge clk) begin
     rst_out_n <= rst_in_n;
+    rst_late_n <= rst_out_n;
   end
 
   // forward words
+  // The partition leaves reset two cycles after the port does, so a word taken in those
+  // cycles would reach it in its first cycles out of reset. Dropping words while the reset
+  // or either delayed copy is low closes that window, even after a reset of one cycle.
   always_ff @(posedge clk) begin
-    if (!rst_in_n) begin
+    if (!(rst_in_n && rst_out_n && rst_late_n)) begin
       band_valid_out <= 1'b0;
       vec_valid_out <= 1'b0;
     end else begin
