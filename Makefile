@@ -16,6 +16,10 @@ help:
 	@echo "make model-check      reference model self-test and case check"
 	@echo "make bench            signoff lock, design and bench at both levels"
 
+# landing checks, as CI runs them
+test:
+	scripts/landing_checks.sh
+
 # reference model
 model-check:
 	$(PYTHON) model/test_model.py

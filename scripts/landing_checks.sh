@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Landing checks
+# Runs each step in order, keeps its log under build/checks, and ends with the
+# count of passed and failed steps. A step that cannot run counts as failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/checks
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/checks/$name.log
+    local start=$SECONDS
+    echo "check $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "check $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "check $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Accept SIGNOFF PARTIAL, which a run with --only or --early gives when
+# every check that ran passed or is listed as open.
+signoff_step() {
+    signoff run "$@" | tee /dev/stderr | grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)"
+}
+
+step model make model-check
+step bench-partition signoff_step signoff/partition.toml --only lock,design,bench,mutants -j 4 --out build/checks/so_partition
+step bench-cluster signoff_step signoff/cluster.toml --only lock,design,bench,mutants -j 4 --out build/checks/so_cluster
+step xcheck make xcheck
+step xcheck-bad make xcheck-bad
+step partition-place make partition-ci
+step early-partition signoff_step signoff/partition.toml --early build/partition/results/asap7/spmv_partition/base/3_3_place_gp.odb --out build/checks/so_partition_early
+step cluster-synth make cluster-synth
+step early-cluster signoff_step signoff/cluster.toml --early "$(make -s cluster-early-netlist)" --out build/checks/so_cluster_early
+step floorplan make check-floorplan
+step floorplan-bad make check-floorplan-bad
+step scan-shift make scan-shift
+step scan-shift-bad make scan-shift-bad
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
