@@ -1,0 +1,106 @@
+# Cluster floorplan and grid settings
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+
+namespace eval cluster {
+
+  # Outline
+  variable width 650.0
+  variable height 260.0
+
+  # Partition array
+  # Copy p stands in column p mod 4 and row p div 4, row 0 on the north side.
+  variable partition_cell spmv_partition
+  variable partition_pattern {^u_part([0-7])$}
+  variable columns 4
+  variable rows 2
+  variable pitch_x 150.0
+  variable pitch_y 100.0
+
+  # Copies snap to the least common pitch of the top's tracks, so that their
+  # pins meet the tracks: 0.576 um across vertical layers, 0.192 um across
+  # horizontal ones. A copy then sits at most 0.29 um off the exact pitch.
+  variable snap_x 0.576
+  variable snap_y 0.192
+
+  # Keep-out around each copy, the same as the row cut of the tap step
+  variable halo 1.0
+
+  # Legalizer reach in um, as in the placement step's DETAIL_PLACEMENT_ARGS
+  variable legalize_reach {150 60}
+
+  # Register fences beside the partitions, at the edges and in the north strip
+  # A channel holds the result stage of the partition on its west and the
+  # input stage of the one on its east, so each takes under half of it.
+  variable beside_width 3.8
+  variable beside_reach 10.0
+  variable edge_width 10.0
+  variable north_width 240.0
+  variable north_depth 14.0
+
+  # Pins
+  variable side_layer M4
+  variable north_layer M5
+  variable pin_margin 2.0
+  variable north_step 0.48
+
+  # Bumps
+  variable bump_pitch 50.0
+  variable bump_pad 16.0
+  variable source_points 3
+
+  # Straps
+  # Each net repeats every strap period, and the two nets stand half a
+  # period apart.
+  variable strap_period 10.0
+  variable m7_width 0.544
+  variable m8_width 1.6
+  variable m9_width 1.6
+
+  # Lower left corner of the array, centred in the outline
+  proc array_origin {part_width part_height} {
+    variable width
+    variable height
+    variable pitch_x
+    variable pitch_y
+    variable columns
+    variable rows
+    set span_x [expr {($columns - 1) * $pitch_x + $part_width}]
+    set span_y [expr {($rows - 1) * $pitch_y + $part_height}]
+    return [list [expr {($width - $span_x) / 2.0}] [expr {($height - $span_y) / 2.0}]]
+  }
+
+  # Nominal corner of copy p
+  proc slot {p part_width part_height} {
+    variable pitch_x
+    variable pitch_y
+    variable columns
+    variable rows
+    lassign [array_origin $part_width $part_height] x0 y0
+    set column [expr {$p % $columns}]
+    set row [expr {$p / $columns}]
+    return [list [expr {$x0 + $column * $pitch_x}] [expr {$y0 + ($rows - 1 - $row) * $pitch_y}]]
+  }
+
+  # Bump lattice: a column through the middle of each copy and a VDD row
+  # half a bump pitch below its middle, so that every copy sits on the same
+  # bumps. Returns the first VDD bump at or above the cluster's origin.
+  proc bump_phase {part_width part_height} {
+    variable bump_pitch
+    lassign [array_origin $part_width $part_height] x0 y0
+    set x [expr {fmod($x0 + $part_width / 2.0, $bump_pitch)}]
+    set y [expr {fmod($y0 + $part_height / 2.0 - $bump_pitch / 2.0, 2 * $bump_pitch)}]
+    return [list $x $y]
+  }
+
+  # Partition size from the loaded abstract
+  proc partition_size {} {
+    variable partition_cell
+    set master [[ord::get_db] findMaster $partition_cell]
+    if {$master eq "NULL"} {
+      error "no abstract of $partition_cell is loaded"
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+  }
+}
