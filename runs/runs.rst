@@ -30,3 +30,13 @@ dash means the stage did not produce the figure.
      - 
      - 3,747
      - ``p01_first_placement.rst``
+   * - c01
+     - cluster
+     - clock tree (trial), global route stopped
+     - -23.1 (placed)
+     - 
+     - 
+     - not cleared
+     - 
+     - 1,750
+     - ``c01_first_cluster_placement.rst``
