@@ -89,9 +89,11 @@ module spmv_vector_window (
   end
 
   // Return credits one per cycle, the whole window after reset. A credit
-  // counts as outstanding once it is on the pin.
+  // counts as outstanding from the cycle after it is on the pin, because a
+  // word on the pin in the same cycle was sent before the sender saw it.
   logic [10:0] pending;
   logic        credit;
+  logic        credit_sent;
 
   assign credit = pending != 11'd0;
   assign drained = empty && !credit;
@@ -101,10 +103,12 @@ module spmv_vector_window (
       pending <= 11'd1024;
       outstanding <= 11'd0;
       vec_credit <= 1'b0;
+      credit_sent <= 1'b0;
     end else begin
       pending <= pending + {10'd0, retire} + {10'd0, discard} - {10'd0, credit};
-      outstanding <= outstanding + {10'd0, vec_credit} - {10'd0, credited};
+      outstanding <= outstanding + {10'd0, credit_sent} - {10'd0, credited};
       vec_credit <= credit;
+      credit_sent <= vec_credit;
     end
   end
 
