@@ -1642,11 +1642,14 @@ module partition_tb;
   endtask
 
   task automatic test_protocol();
-    // offer a vector word before any credit
+    // offer vector words before any credit
+    // The second word falls in the cycle of the first credit on the pin,
+    // which the sender cannot have seen yet, so it is discarded too.
     rst_n = 0;
     tick(RESET_CYCLES);
     rst_n = 1;
     vec_force_valid = 1;
+    @(negedge clk);
     @(negedge clk);
     vec_force_valid = 0;
     wait_credits_home("protocol");
