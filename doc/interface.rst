@@ -465,7 +465,9 @@ APB registers
 -------------
 
 The cluster follows APB3. ``pready`` may stay low for several ``pclk`` cycles
-while a request crosses into the ``clk`` domain. ``paddr[1:0]`` is ignored.
+while a request crosses into the ``clk`` domain. ``paddr[1:0]`` is ignored. A
+master that drops ``psel`` before ``pready`` breaks APB3. The dropped access
+then takes effect at most once, and the next access gets its own response.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +510,8 @@ Memory ``m`` is memory ``m mod 9`` of partition ``m div 9``, numbered as the
 bits of ``bist_fail``. The memory test runs March C- (``w0``; up ``r0 w1``; up
 ``r1 w0``; down ``r0 w1``; down ``r1 w0``; ``r0``) on all 72 memories at once.
 ``BIST_FAIL*`` and the done and failed bits are cleared when a test starts and
-are set when it ends. Reads of ``BIST_START`` return 0.
+are set when it ends, between 1,280 and 1,500 ``clk`` cycles after the test
+starts. Reads of ``BIST_START`` return 0.
 
 An APB access is refused with ``pslverr`` in these cases:
 

@@ -152,6 +152,8 @@ module cluster_tb;
   int res_expected [PARTS];
   int vec_allowed [PARTS];
   bit vec_hold [PARTS];
+  int vec_pause_word [PARTS];
+  int vec_pause_left [PARTS];
   int band_mode [PARTS];
   int vec_mode [PARTS];
   int band_limit_cfg [PARTS];
@@ -413,6 +415,8 @@ module cluster_tb;
       end
       vec_allowed[p] = 0;
       vec_hold[p] = 1'b0;
+      vec_pause_word[p] = -1;
+      vec_pause_left[p] = 0;
       band_mode[p] = BAND_EXACT;
       vec_mode[p] = VEC_FULL;
       band_limit_cfg[p] = 8;
@@ -551,7 +555,8 @@ module cluster_tb;
           stray = 1'b1;
           send = 1'b1;
         end else if (!vec_hold[p] && vec_sent[p] < vec_allowed[p]) begin
-          if (vec_mode[p] == VEC_THROTTLED) send = (cycle % 128) < 32 && (cycle % 2) == 0;
+          if (vec_sent[p] == vec_pause_word[p] && vec_pause_left[p] > 0) vec_pause_left[p]--;
+          else if (vec_mode[p] == VEC_THROTTLED) send = (cycle % 128) < 32 && (cycle % 2) == 0;
           else send = 1'b1;
         end
       end
@@ -702,6 +707,32 @@ module cluster_tb;
   task automatic apb_read_refused(input logic [11:0] addr);
     apb_access(1'b0, addr, 32'h0);
     if (!apb_error) fail($sformatf("APB read of 0x%03h not refused", addr));
+  endtask
+
+  // Drop a transfer after the given number of rising pclk edges in its access phase, as a
+  // master does on a reset of its own, without waiting for pready.
+  task automatic apb_drop(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input int edges);
+    bit served;
+    @(negedge pclk);
+    apb_busy = 1'b1;
+    paddr = addr;
+    pwrite = write;
+    pwdata = write ? wdata : 32'h0;
+    psel = 1'b1;
+    penable = 1'b0;
+    @(negedge pclk);
+    penable = 1'b1;
+    served = 1'b0;
+    repeat (edges) begin
+      @(posedge pclk);
+      if (pready) served = 1'b1;
+    end
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_busy = 1'b0;
+    if (served && write) $display("apb: write of 0x%03h ended before it was dropped", addr);
+    if (served && !write) $display("apb: read of 0x%03h ended before it was dropped", addr);
   endtask
 
   task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask);
@@ -952,6 +983,11 @@ module cluster_tb;
     band_mode[2] = BAND_BURST;
     vec_mode[3] = VEC_THROTTLED;
     latency_checked[1] = 1'b0;
+
+    // Partition 4 gets the last refill word of its first job late, so that the job's last band
+    // credit waits for it while the next job's words follow it at once.
+    vec_pause_word[4] = job_width[4][0] - 1;
+    vec_pause_left[4] = 800;
     apb_write(part_addr(2, BAND_LOOKAHEAD), 32'd28);
     apb_write(part_addr(2, BAND_LIMIT), 32'd26);
     apb_expect(part_addr(2, BAND_LOOKAHEAD), 32'd28, 32'hFFFF_FFFF);
@@ -983,6 +1019,7 @@ module cluster_tb;
     $display("apb: cluster registers");
     apb_expect(ID, ID_VALUE, 32'hFFFF_FFFF);
     apb_expect(ID | 12'h3, ID_VALUE, 32'hFFFF_FFFF);
+    apb_expect(BIST_START, 32'h0, 32'hFFFF_FFFF);
     apb_read(CLUSTER_STATUS, value);
     if (value[10:8] != 3'b000) fail($sformatf("CLUSTER_STATUS 0x%08h after reset", value));
     if (value[7:0] == 8'hFF) fail("partitions idle before their vector credits have returned");
@@ -1030,6 +1067,24 @@ module cluster_tb;
       apb_write(part_addr(p, NEXT_GROUPS), 32'h0);
       apb_write(part_addr(p, BAND_LOOKAHEAD), 32'd8);
     end
+
+    // A dropped transfer takes effect at most once, and the next transfer gets its own response.
+    $display("apb: transfers dropped without pready");
+    apb_write(part_addr(4, NEXT_GROUPS), 32'h1234);
+    apb_write(part_addr(4, BAND_LOOKAHEAD), 32'd33);
+    for (int edges = 1; edges <= 8; edges++) begin
+      apb_drop(1'b0, part_addr(4, NEXT_GROUPS), 32'h0, edges);
+      apb_expect(part_addr(4, BAND_LOOKAHEAD), 32'd33, 32'hFFFF_FFFF);
+      apb_drop(1'b0, CLUSTER_STATUS, 32'h0, edges);
+      apb_expect(part_addr(4, NEXT_GROUPS), 32'h1234, 32'hFFFF_FFFF);
+      apb_drop(1'b1, part_addr(4, NEXT_PUSH), offset_word(100 + edges), edges);
+      apb_read(part_addr(4, NEXT_COUNT), value);
+      if (value > 1) fail($sformatf("dropped push after %0d edges repeated: NEXT_COUNT %0d", edges, value));
+      if (value == 1) apb_expect(part_addr(4, NEXT_OFFSET), 32'(100 + edges), 32'hFFFF_FFFF);
+      apb_write(part_addr(4, NEXT_CLEAR), 32'h1);
+    end
+    apb_write(part_addr(4, NEXT_GROUPS), 32'h0);
+    apb_write(part_addr(4, BAND_LOOKAHEAD), 32'd8);
 
     $display("apb: partition refusals");
     apb_read_refused(part_addr(5, 8'h04));
@@ -1294,11 +1349,12 @@ module cluster_tb;
   endtask
 
   // Partition cases in the eight slots: special values, two jobs of D = 5, back-to-back jobs at
-  // the offset limits, and a last group whose last column needs no further word.
+  // the offset limits, and a last group whose last column needs no further word. Then the
+  // special values again on every partition.
   task automatic run_partition_cases();
     int next_job [PARTS];
     string names [PARTS];
-    max_cycles = 60000;
+    max_cycles = 120000;
     names = '{"p_special", "p_d5", "p_backtoback", "p_lastcol", "p_short", "p_special", "p_d5", "p_lastcol"};
     for (int p = 0; p < PARTS; p++) load_partition(p, {"tests/cases/", names[p]});
     reset_all();
@@ -1307,12 +1363,51 @@ module cluster_tb;
     finish_jobs(next_job);
     wait_results(30000);
     check_clean();
+
+    // Run the special values in every lane of every partition, each pass with its own credit
+    // setting and sender on each partition, so that every copy sees late and early words.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < PARTS; p++) load_partition(p, pass == 0 ? "tests/cases/p_special_lanes" : "tests/cases/p_special");
+      new_session(MAX_JOBS);
+      for (int p = 0; p < PARTS; p++) set_sender(p, (p + 3 * pass) % PARTS);
+      start_queued(next_job);
+      finish_jobs(next_job);
+      wait_results(30000);
+      check_clean();
+    end
+  endtask
+
+  // Credit settings and senders for the special passes: late answers, deep look-ahead,
+  // limits below the round trip, bursts, throttled refill and the shortest look-ahead.
+  localparam int SETTING_LOOKAHEAD [8] = '{8, 128, 40, 128, 20, 8, 96, 4};
+  localparam int SETTING_LIMIT [8] = '{8, 128, 3, 64, 18, 1, 8, 8};
+  localparam int SETTING_BAND [8] = '{BAND_SLOW, BAND_EXACT, BAND_EXACT, BAND_BURST, BAND_EXACT, BAND_SLOW, BAND_SLOW, BAND_EXACT};
+  localparam int SETTING_VEC [8] = '{VEC_FULL, VEC_FULL, VEC_FULL, VEC_FULL, VEC_THROTTLED, VEC_FULL, VEC_FULL, VEC_FULL};
+
+  task automatic set_sender(input int p, input int setting);
+    string sender;
+    sender = "exact";
+    if (SETTING_BAND[setting] == BAND_SLOW) sender = "late";
+    if (SETTING_BAND[setting] == BAND_BURST) sender = "bursty";
+    if (SETTING_VEC[setting] == VEC_THROTTLED) sender = {sender, " band sender, throttled refill"};
+    else sender = {sender, " band sender"};
+    $display("partition %0d: BAND_LOOKAHEAD %0d, BAND_LIMIT %0d, %s", p, SETTING_LOOKAHEAD[setting],
+             SETTING_LIMIT[setting], sender);
+    apb_write(part_addr(p, BAND_LOOKAHEAD), 32'(SETTING_LOOKAHEAD[setting]));
+    apb_write(part_addr(p, BAND_LIMIT), 32'(SETTING_LIMIT[setting]));
+    band_lookahead_cfg[p] = SETTING_LOOKAHEAD[setting];
+    band_limit_cfg[p] = SETTING_LIMIT[setting];
+    band_mode[p] = SETTING_BAND[setting];
+    vec_mode[p] = SETTING_VEC[setting];
+    latency_checked[p] = SETTING_BAND[setting] != BAND_SLOW;
   endtask
 
   task automatic run_bist();
     int next_job [PARTS];
     logic [31:0] value;
     int polls;
+    int start_cycle;
+    int waited;
     max_cycles = 60000;
     load_case("c_short");
     reset_all();
@@ -1322,6 +1417,7 @@ module cluster_tb;
     wait_idle(400);
     apb_write(part_addr(0, NEXT_GROUPS), 32'(job_groups[0][0]));
     for (int d = 0; d < job_diags[0][0]; d++) apb_write(part_addr(0, NEXT_PUSH), offset_word(job_offset[0][0][d]));
+    start_cycle = cyc;
     apb_write(BIST_START, 32'h1);
     apb_expect(CLUSTER_STATUS, 32'h1FF, 32'h7FF);
 
@@ -1329,14 +1425,25 @@ module cluster_tb;
     stray_request[3]++;
     apb_write_refused(BIST_START, 32'h1);
     apb_write_refused(part_addr(0, START), 32'h1);
+    apb_write_refused(part_addr(0, START), 32'h0);
+    apb_expect(BIST_START, 32'h0, 32'hFFFF_FFFF);
     apb_expect(part_addr(0, STATUS), 32'h0, 32'h3);
+
+    // March C- makes ten passes over 128 addresses, one operation a cycle at most, so done
+    // cannot show before 1,280 cycles; until then the running bit must stay set.
     polls = 0;
     do begin
       apb_read(CLUSTER_STATUS, value);
       polls++;
+      if (value[9:8] != 2'b01 && value[9] == 1'b0)
+        fail($sformatf("memory test neither running nor done: CLUSTER_STATUS 0x%08h", value));
     end while (value[9] == 1'b0 && polls < 200);
     if (value[10:8] != 3'b010) fail($sformatf("memory test ends with CLUSTER_STATUS 0x%08h", value));
-    $display("bist: test done at cycle %0d", cyc);
+    $display("bist: test done at cycle %0d, %0d cycles after BIST_START began", cyc, cyc - start_cycle);
+    if (cyc - start_cycle < 1280)
+      fail($sformatf("memory test done %0d cycles after BIST_START, under the 1280 operations of March C-",
+                     cyc - start_cycle));
+    apb_expect(BIST_START, 32'h0, 32'hFFFF_FFFF);
     apb_expect(BIST_FAIL0, 32'h0, 32'hFFFF_FFFF);
     apb_expect(BIST_FAIL1, 32'h0, 32'hFFFF_FFFF);
     apb_expect(BIST_FAIL2, 32'h0, 32'hFFFF_FFFF);
@@ -1346,6 +1453,19 @@ module cluster_tb;
     apb_write(part_addr(3, STATUS), ST_VEC_ERROR);
     apb_expect(part_addr(3, STATUS), ST_IDLE, 32'h1F);
 
+    // the job set up before the test starts once it is done, and runs on the tested memories
+    $display("bist: job of partition 0 after the test");
+    apb_write(part_addr(0, START), 32'h1);
+    vec_allowed[0] += job_width[0][0];
+    waited = 0;
+    while (res_count[0] < res_expected[0] && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (res_count[0] < res_expected[0])
+      fail($sformatf("partition 0: %0d of %0d result beats after the test", res_count[0], res_expected[0]));
+    wait_idle(400);
+
     // a second test clears the done bit as it starts, and rst_n alone for one cycle ends it
     $display("bist: rst_n alone during a second test");
     apb_write(BIST_START, 32'h1);
@@ -1354,6 +1474,7 @@ module cluster_tb;
     release_rst();
     wait_rst_settled();
     apb_expect(CLUSTER_STATUS, 32'h0, 32'h700);
+    new_session(1);
     wait_idle(400);
 
     // no test while a job runs
@@ -1389,6 +1510,8 @@ module cluster_tb;
       res_expected[p] = 0;
       vec_allowed[p] = 0;
       vec_hold[p] = 1'b0;
+      vec_pause_word[p] = -1;
+      vec_pause_left[p] = 0;
       band_mode[p] = BAND_EXACT;
       vec_mode[p] = VEC_FULL;
       band_limit_cfg[p] = 8;
