@@ -7,8 +7,11 @@ synth = "build/partition/results/asap7/spmv_partition/base/1_2_yosys.v"
 odb = "build/partition/results/asap7/spmv_partition/base/6_final.odb"
 gds = "build/partition/results/asap7/spmv_partition/base/6_final.gds"
 
+# The kit's memory view with its placeholder power tables removed, one copy
+# for each role
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { slow = "build/partition/lib/fakeregfile_128x64_slow.lib", typical = "build/partition/lib/fakeregfile_128x64_typical.lib", fast = "build/partition/lib/fakeregfile_128x64_fast.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[mode]]

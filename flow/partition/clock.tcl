@@ -1,5 +1,194 @@
 # Partition clock tree, after the tree
 
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+
+# Clock arrival of the rising edge at a pin, late, in ps
+# Timing is brought up to date first, which a path query alone does not do.
+proc ::partition::arrival {pin_name} {
+    sta::worst_slack_cmd max
+    set pin [get_pins $pin_name]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        ::flow::fail "no clock arrives at $pin_name"
+    }
+    return [expr {[$path arrival] * 1e12}]
+}
+
+proc ::partition::mean_arrival {pin_names} {
+    set total 0.0
+    foreach name $pin_names {
+        set total [expr {$total + [::partition::arrival $name]}]
+    }
+    return [expr {$total / [llength $pin_names]}]
+}
+
+proc ::partition::centre {inst} {
+    set box [$inst getBBox]
+    return [list [::flow::um [expr {([$box xMin] + [$box xMax]) / 2}]] [::flow::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Registers and memory pins that a clock net reaches through tree buffers
+proc ::partition::sinks_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend found {*}[::partition::sinks_below $out]
+            }
+        } else {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+# Find the register tree's nets
+# A tap is a net driven by a tree buffer with no clock gate above it.
+proc ::partition::free_tap {net} {
+    for {set depth 0} {$depth < 30} {incr depth} {
+        set driver [::partition::driver $net]
+        if {$driver eq ""} {
+            return 1
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set taps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [::partition::driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![::partition::free_tap $net]} {
+        continue
+    }
+    lappend taps [list $net $driver {*}[::partition::centre $driver]]
+}
+::flow::say "[llength $taps] taps on the register tree"
+
+# Hang each memory gate on the nearest tap first
+foreach entry $::partition::memory_gates {
+    set clock_pin [lindex $entry 0]
+    set gate [$clock_pin getInst]
+    lassign [::partition::centre $gate] x y
+    set best {}
+    set best_distance inf
+    foreach tap $taps {
+        set distance [expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}]
+        if {$distance < $best_distance} {
+            set best [lindex $tap 0]
+            set best_distance $distance
+        }
+    }
+    $clock_pin connect $best
+}
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Measure the free registers' mean arrival
+set free {}
+foreach tap $taps {
+    foreach name [::partition::sinks_below [lindex $tap 0]] {
+        if {![string match */CLK $name] || [string match *icg* $name]} {
+            continue
+        }
+        lappend free $name
+    }
+}
+set free [lsort -unique $free]
+set mean [::partition::mean_arrival $free]
+::flow::say [format "%d registers on the free tree, clock arrival %.1f ps on average" [llength $free] $mean]
+
+# Hang every clock gate on the tap that balances its branch
+# The tree builder put the gates on a tree of their own and left the gated
+# registers about 40 ps early. Each gate moves to the register tree's tap
+# whose arrival puts its registers at the free registers' mean. A memory
+# should see the edge 30 ps ahead of that, which eases the macro's 50 ps
+# hold and its read paths. Long wires are avoided by counting 0.1 ps a micron.
+set lead 30.0
+set tap_arrivals {}
+foreach tap $taps {
+    lappend tap_arrivals [::partition::arrival "[[lindex $tap 1] getName]/Y"]
+}
+set moves {}
+foreach gate [::flow::instances_of ICG*] {
+    set gate_name [$gate getName]
+    set sinks [::partition::sinks_below [[$gate findITerm GCLK] getNet]]
+    set delay [expr {[::partition::mean_arrival $sinks] - [::partition::arrival "$gate_name/CLK"]}]
+    set target [expr {$mean - $delay}]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set target [expr {$target - $lead}]
+        }
+    }
+    lassign [::partition::centre $gate] x y
+    set best {}
+    set best_cost inf
+    foreach tap $taps tap_arrival $tap_arrivals {
+        lassign $tap net driver tap_x tap_y
+        set cost [expr {abs($tap_arrival - $target) + 0.1 * (abs($tap_x - $x) + abs($tap_y - $y))}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    lappend moves [list $gate $best]
+    ::flow::say [format "%s on %s, branch %.1f ps, tap due at %.1f ps" $gate_name [$best getName] $delay $target]
+}
+foreach move $moves {
+    lassign $move gate net
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+}
+
+# Remove the gates' own tree, which now drives nothing
+# Tree buffers and dummy loads that the clock no longer reaches go.
+set reached {}
+set nets [list [::flow::port_net clk]]
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $reached [$inst getName]]} {
+            continue
+        }
+        dict set reached [$inst getName] 1
+        foreach pin {Y GCLK} {
+            set out [$inst findITerm $pin]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                lappend nets [$out getNet]
+            }
+        }
+    }
+}
+set removed 0
+foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] && [string match clk* [$inst getName]] \
+            && ![dict exists $reached [$inst getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL" && [llength [$out getITerms]] == 0} {
+            odb::dbNet_destroy $out
+        }
+        incr removed
+    }
+}
+::flow::say "$removed tree buffers and dummy loads removed"
+estimate_parasitics -placement
+
 # Read the constraints again
 # With the tree built, the port budgets count from the mean clock arrival.
 set ::clock_tree_built 1

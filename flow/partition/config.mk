@@ -26,6 +26,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(MEMORY_LIB_DIR)/fakeregfile_128x64_typical.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB_DIR)/fakeregfile_128x64_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB_DIR)/fakeregfile_128x64_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIB_DIR)/fakeregfile_128x64_typical.lib
 
 # Cells kept out
 # DFFHQx4, DFFLQx4 and DFFASRHQNx1 have no scan twin. The platform sets this
@@ -38,3 +39,4 @@ include $(PARTITION_FLOW)/synth.mk
 include $(PARTITION_FLOW)/floorplan.mk
 include $(PARTITION_FLOW)/place.mk
 include $(PARTITION_FLOW)/cts.mk
+include $(PARTITION_FLOW)/route.mk

@@ -1,7 +1,12 @@
 # Clock tree settings
 
-# Repair after the tree in clock.tcl, with port budgets against the tree
+# Build the register tree, hang the clock gates on it, then repair with port
+# budgets against the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(PARTITION_FLOW)/clock_wires.tcl
+export PRE_CTS_TCL = $(PARTITION_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(PARTITION_FLOW)/clock.tcl
-export HOLD_SLACK_MARGIN = 10
+
+# Hold margin
+# Flat timing of a block inside its top read hold 4 to 6 ps worse than the
+# block alone, and extraction moves it a few more.
+export HOLD_SLACK_MARGIN = 15

@@ -1,15 +1,18 @@
 # spmv_partition flow targets
 #
-# partition-synth, partition-floorplan, partition-place, partition-cts: the flow by stage
+# partition-synth, partition-floorplan, partition-place, partition-cts, partition-grt,
+# partition-route, partition-final, partition-gds: the flow by stage
 # partition-ci: the flow through global placement and its checks
 # partition-timing: placed timing at the slow corner in func
-# partition-picture: a picture of the placed partition
-# partition-abstract: a LEF of the placed partition for the cluster floorplan
+# partition-picture: a picture of the routed partition
+# partition-abstract: the LEF and a timing view for each corner, for the cluster
 
 PARTITION_FLOW := flow/partition
 PARTITION_WORK := build/partition
 PARTITION_RESULTS := $(PARTITION_WORK)/results/asap7/spmv_partition/base
 PARTITION_STAMPS := $(PARTITION_WORK)/stamps
+PARTITION_LOGS := $(PARTITION_WORK)/logs/asap7/spmv_partition/base
+PARTITION_REPORTS := $(PARTITION_WORK)/reports/asap7/spmv_partition/base
 PARTITION_THREADS := 8
 
 # Run OpenROAD-flow-scripts on the partition
@@ -25,7 +28,8 @@ PARTITION_COMMON = $(PARTITION_FLOW)/config.mk flow/lib/flow.tcl $(PARTITION_FLO
                    $(PARTITION_FLOW)/partition.sdc constraints/partition.func.sdc
 
 .PHONY: partition-lib partition-synth partition-floorplan partition-global-place partition-place \
-        partition-cts partition-ci partition-timing partition-picture partition-abstract
+        partition-cts partition-grt partition-route partition-final partition-gds partition-ci \
+        partition-timing partition-picture partition-abstract partition-report
 
 # Memory views
 # The kit's view of the memory has placeholder power tables. Each corner gets a
@@ -71,9 +75,38 @@ partition-place: partition-global-place
 partition-cts: partition-place
 	@$(PARTITION_STAGE) clock-tree $(PARTITION_STAMPS)/cts \
 	    -in $(PARTITION_STAMPS)/place $(PARTITION_COMMON) $(PARTITION_FLOW)/cts.mk \
-	        $(PARTITION_FLOW)/clock_wires.tcl $(PARTITION_FLOW)/clock.tcl \
+	        $(PARTITION_FLOW)/clock_prepare.tcl $(PARTITION_FLOW)/clock.tcl \
 	    -out $(PARTITION_RESULTS)/4_cts.odb \
 	    -- $(PARTITION_ORFS) do-cts
+
+partition-grt: partition-cts
+	@$(PARTITION_STAGE) global-route $(PARTITION_STAMPS)/grt \
+	    -in $(PARTITION_STAMPS)/cts $(PARTITION_COMMON) $(PARTITION_FLOW)/route.mk \
+	        $(PARTITION_FLOW)/route_check.tcl \
+	    -out $(PARTITION_RESULTS)/5_1_grt.odb \
+	    -- $(PARTITION_ORFS) do-5_1_grt
+
+# Detailed routing waits for a clean global route
+partition-route: partition-grt
+	@$(PARTITION_STAGE) detailed-route $(PARTITION_STAMPS)/route \
+	    -in $(PARTITION_STAMPS)/grt $(PARTITION_COMMON) $(PARTITION_FLOW)/route.mk \
+	        $(PARTITION_FLOW)/route_gate.tcl \
+	    -out $(PARTITION_RESULTS)/5_route.odb \
+	    -- bash -c 'tclsh $(PARTITION_FLOW)/route_gate.tcl $(PARTITION_LOGS)/5_1_grt.log \
+	                    $(PARTITION_REPORTS)/5_1_grt_slack.txt \
+	                && $(PARTITION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+
+partition-final: partition-route
+	@$(PARTITION_STAGE) final $(PARTITION_STAMPS)/final \
+	    -in $(PARTITION_STAMPS)/route $(PARTITION_COMMON) $(PARTITION_FLOW)/route.mk \
+	    -out $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.spef \
+	    -- $(PARTITION_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+partition-gds: partition-final
+	@$(PARTITION_STAGE) gds $(PARTITION_STAMPS)/gds \
+	    -in $(PARTITION_STAMPS)/final $(PARTITION_COMMON) $(PARTITION_FLOW)/route.mk \
+	    -out $(PARTITION_RESULTS)/6_final.gds \
+	    -- $(PARTITION_ORFS) do-gds
 
 # Checks for CI
 partition-ci: partition-global-place
@@ -88,12 +121,29 @@ PARTITION_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201
                  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
                  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
-partition-picture: partition-place
-	$(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_FLOW)/write_def.tcl RUN_LOG_NAME_STEM=write_def
+partition-picture: partition-final
 	QT_QPA_PLATFORM=offscreen klayout -z -r $(PARTITION_FLOW)/picture.py \
-	    -rd def=$(PARTITION_RESULTS)/3_place.def -rd png=$(PARTITION_WORK)/partition_place.png \
+	    -rd def=$(PARTITION_RESULTS)/6_final.def -rd png=$(PARTITION_WORK)/partition_routed.png \
 	    -rd lefs="$(PARTITION_LEFS)"
 
-# Abstract for the cluster floorplan
-partition-abstract: partition-place
-	$(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=abstract
+# Abstract and timing views for the cluster
+# Each corner's view is written in a session of its own.
+PARTITION_VIEWS := $(foreach corner,slow typical fast,$(PARTITION_WORK)/abstract/spmv_partition_$(corner).lib)
+
+partition-abstract: partition-final
+	@$(PARTITION_STAGE) abstract $(PARTITION_STAMPS)/abstract \
+	    -in $(PARTITION_STAMPS)/final $(PARTITION_COMMON) $(PARTITION_FLOW)/abstract.tcl \
+	    -out $(PARTITION_WORK)/abstract/spmv_partition.lef $(PARTITION_VIEWS) \
+	    -- bash -c 'for corner in slow typical fast; do \
+	                    $(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_FLOW)/abstract.tcl \
+	                        RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner || exit 1; \
+	                done'
+
+# Routed timing, one session for each mode and corner
+partition-report: partition-final
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        $(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_FLOW)/report_final.tcl \
+	            RUN_LOG_NAME_STEM=report_$${mode}_$$corner CORNERS=$$corner PARTITION_MODE=$$mode || exit 1; \
+	    done; \
+	done

@@ -16,6 +16,13 @@ if {$count < $chains} {
     ::flow::fail "only $count scan flops"
 }
 
+# Flops that rst_n clears
+# Synthesis names a register with a synchronous active-low reset or set
+# $_SDFF_PN*_ or $_SDFFE_PN*_, and rst_n is the only active-low reset.
+proc ::partition::reset_flop {inst} {
+    return [regexp {\$_SDFFC?E?_PN[01]} [$inst getName]]
+}
+
 # Order each chain by location
 # The flops are cut into eight columns of equal count by x. Each chain runs
 # down the west half of its column and back up the east half, so that it
@@ -30,6 +37,45 @@ for {set k 0} {$k < $chains} {incr k} {
     set down [lsort -integer -decreasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
     set up [lsort -integer -index 2 [lrange $column $half end]]
     lappend ordered_chains [lmap entry [concat $down $up] {lindex $entry 0}]
+}
+
+# End each chain on a flop that rst_n clears
+# scan_out must be known after reset in func. The reset flop nearest the
+# chain's last flop moves to the end, from a neighbouring column where the
+# chain's own column has none, such as the lanes' adders.
+proc ::partition::centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ends {}
+for {set k 0} {$k < $chains} {incr k} {
+    set chain [lindex $ordered_chains $k]
+    lassign [::partition::centre [lindex $chain end]] end_x end_y
+    set best {}
+    set best_distance inf
+    for {set j 0} {$j < $chains} {incr j} {
+        set index 0
+        foreach inst [lindex $ordered_chains $j] {
+            if {$inst ni $ends && [::partition::reset_flop $inst]} {
+                lassign [::partition::centre $inst] x y
+                set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+                if {$distance < $best_distance} {
+                    set best [list $j $index $inst]
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+    }
+    if {$best eq {}} {
+        ::flow::fail "no flop that rst_n clears is left for chain $k"
+    }
+    lassign $best j index inst
+    lset ordered_chains $j [lreplace [lindex $ordered_chains $j] $index $index]
+    lset ordered_chains $k [concat [lindex $ordered_chains $k] [list $inst]]
+    lappend ends $inst
+    ::flow::say [format "chain %d ends on %s, %.1f um from the column's end" $k [$inst getName] [::flow::um $best_distance]]
 }
 
 # Buffer a scan port

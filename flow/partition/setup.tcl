@@ -19,16 +19,19 @@ namespace eval ::partition {
 
     # Grid
     # Pitches are same-net pitches. The M6 pair is about twice as wide as the
-    # M5 pair and gets twice the pitch, so each pair takes about 6% of its
-    # layer's tracks and the crossbar routes across them in both directions.
+    # M5 pair and gets twice the pitch, so each pair takes about 12% of its
+    # layer's tracks, and signals still used under 10% of M5 and M6. Straps
+    # at twice these pitches dropped 0.62% on VDD and 0.67% on VSS at the
+    # workload's power, against the partition's share of 0.4%, most of it
+    # along the M1 and M2 rails between M5 straps.
     variable rail_pitch 0.54
     variable m5_width 0.12
     variable m5_spacing 0.072
-    variable m5_pitch 5.4
+    variable m5_pitch 2.7
     variable m5_offset 1.2
     variable m6_width 0.288
     variable m6_spacing 0.096
-    variable m6_pitch 10.8
+    variable m6_pitch 5.4
     variable m6_offset 2.0
     variable memory_m5_pitch 2.4
     variable memory_m5_offset 0.8
@@ -56,4 +59,14 @@ proc ::partition::straps {layer core_low core_high} {
         lappend intervals [list [expr {$centre - $width / 2}] [expr {$centre + 1.5 * $width + $spacing}]]
     }
     return $intervals
+}
+
+# Instance that drives a net, or empty
+proc ::partition::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
 }
