@@ -79,7 +79,9 @@ Partition ports
 ---------------
 
 All outputs of the partition come straight from a register, and every input
-goes straight to a register. The partition has no ``pclk`` logic.
+but ``rst_n`` goes straight to a register. ``rst_n`` also reaches the enables of
+the clock gates, so that registers behind a gate take their reset values. The
+partition has no ``pclk`` logic.
 
 .. list-table::
    :header-rows: 1

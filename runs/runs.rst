@@ -40,3 +40,13 @@ dash means the stage did not produce the figure.
      - 
      - 1,750
      - ``c01_first_cluster_placement.rst``
+   * - p02
+     - partition
+     - GDS, whole sign-off run
+     - +48.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,049
+     - ``p02_first_route_and_signoff.rst``
