@@ -34,8 +34,8 @@ signoff_step() {
 }
 
 step model make model-check
-step bench-partition signoff_step signoff/partition.toml --only lock,design,bench,mutants -j 4 --out build/checks/so_partition
-step bench-cluster signoff_step signoff/cluster.toml --only lock,design,bench,mutants -j 4 --out build/checks/so_cluster
+step bench-partition signoff_step signoff/partition.toml --only lock,design,bench,mutants -j 12 --out build/checks/so_partition
+step bench-cluster signoff_step signoff/cluster.toml --only lock,design,bench,mutants -j 12 --out build/checks/so_cluster
 step xcheck make xcheck
 step xcheck-bad make xcheck-bad
 step partition-place make partition-ci
