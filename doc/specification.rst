@@ -366,13 +366,22 @@ tables are gated by their write enables.
 Floorplan
 ---------
 
-The partition outline is about 140 x 96 um (1.46:1), sized for 53% starting
-utilization with its nine macros. The eight partitions stand in four columns and
-two rows at a pitch of 150 x 100 um, all R0, which leaves channels of 10 um
-between columns and 4 um between the rows, inside the 12 um allowed. With strips
-of 30 um on the west and east edges and 32 um on the north and south edges, the
-cluster is 30 + 3 x 150 + 140 + 30 = 650 um wide and 32 + 100 + 96 + 32 =
-260 um tall, 2.5:1.
+The plan sized the partition at about 140 x 96 um (1.46:1) for 53% starting
+utilization with its nine macros. The first synthesis came out smaller: at 53%
+the partition would be about 131 x 90 um. The outline is held to a window of 138
+to 143 um by 88 to 96 um, because the array pitch is fixed at 150 x 100 um by
+the bump period and every channel must stay between 4 and 12 um wide. The
+outline script takes the size inside that window that comes closest to 53%,
+which is 138.0 x 88.0 um (1.57:1) at 51.9%. A ratio nearer 1.4:1 would need a
+taller partition, at a lower utilization, or a narrower one, which opens the
+column channels beyond 12 um.
+
+The eight partitions stand in four columns and two rows at a pitch of
+150 x 100 um, all R0, which leaves channels of about 12 um between columns
+(11.98 um after snapping to the pin grid) and 11.96 um between the rows. With
+strips of 31 um on the west and east edges and 36 um on the north and south
+edges, the cluster is 31 + 3 x 150 + 138 + 31 = 650 um wide and
+36 + 100 + 88 + 36 = 260 um tall, 2.5:1.
 
 Data flows from west to east. Row 0 is fed along the north strip and row 1 along
 the south strip. A partition uses M1 to M6, so only M7 crosses a partition at
@@ -389,8 +398,8 @@ east edge. Stream pins are on the middle of the west edge, result pins on the
 east edge, and control, memory test and scan pins on the north edge.
 
 Each memory is a ``fakeregfile_128x64``, 8.36 x 33.6 um with all its signal
-pins on one long edge. The nine macros take 9 x 281 = 2,528 um2, about 19% of a
-140 x 96 um outline.
+pins on one long edge. The nine macros take 9 x 275 = 2,477 um2, about 20% of
+the 138.0 x 88.0 um outline.
 
 Power grid and IR drop
 ----------------------

@@ -44,8 +44,10 @@ step cluster-synth make cluster-synth
 step early-cluster signoff_step signoff/cluster.toml --early "$(make -s cluster-early-netlist)" --out build/checks/so_cluster_early
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
-step scan-shift make scan-shift
-step scan-shift-bad make scan-shift-bad
+# the chains are stitched at global placement, which is where CI stops
+placed=build/partition/results/asap7/spmv_partition/base/3_3_place_gp.odb
+step scan-shift make scan-shift SCAN_NETLIST=$placed
+step scan-shift-bad make scan-shift-bad SCAN_NETLIST=$placed
 
 echo
 if [ "$failed" -gt 0 ]; then

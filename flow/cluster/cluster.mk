@@ -12,7 +12,7 @@ CLUSTER_PARTITION_WIDTH ?= 140
 CLUSTER_PARTITION_HEIGHT ?= 96
 CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
-.PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-bumps \
+.PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-bumps \
         cluster-check cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad
 
 # Partition ports
@@ -74,6 +74,13 @@ cluster-cts: cluster-place
 	        flow/cluster/clock_repair.tcl \
 	    -out $(CLUSTER_RESULTS)/4_cts.odb \
 	    -- $(CLUSTER_ORFS) do-cts
+
+# Global route, where congestion is judged
+cluster-grt: cluster-cts
+	@$(CLUSTER_STAGE) global-route $(CLUSTER_STAMPS)/grt \
+	    -in $(CLUSTER_STAMPS)/cts $(CLUSTER_COMMON) \
+	    -out $(CLUSTER_RESULTS)/5_1_grt.odb \
+	    -- $(CLUSTER_ORFS) do-5_1_grt
 
 # Bump map and supply feed points
 cluster-bumps: cluster-floorplan

@@ -52,44 +52,108 @@ proc stream_bits {bus i} {
   return $names
 }
 
-# Place the west streams by partition row
-# Each row's streams take the half of the edge on its own side, the stream of
-# the farthest column nearest the strip that carries it.
+# Span of a partition's pins on one edge, in its own frame
+# The span runs along the edge: y on the west and east edges, x on the north.
+proc master_span {edge} {
+  set master [[ord::get_db] findMaster $::cluster::partition_cell]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set low 1e9
+  set high -1e9
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$mterm getBBox]
+    switch $edge {
+      west { set on_edge [expr {[$box xMin] == 0}] }
+      east { set on_edge [expr {[$box xMax] == $width}] }
+      north { set on_edge [expr {[$box yMax] == $height}] }
+    }
+    if {!$on_edge} {
+      continue
+    }
+    if {$edge eq "north"} {
+      set low [expr {min($low, [::flow::um [$box xMin]])}]
+      set high [expr {max($high, [::flow::um [$box xMax]])}]
+    } else {
+      set low [expr {min($low, [::flow::um [$box yMin]])}]
+      set high [expr {max($high, [::flow::um [$box yMax]])}]
+    }
+  }
+  if {$low > $high} {
+    ::flow::fail "$::cluster::partition_cell has no pin on its $edge edge"
+  }
+  return [list $low $high]
+}
+
+# Bands of the west and east edges for each row
+# The column beside an edge has its stage in that strip, so its stream takes a
+# band level with the partition's pins. The other three columns are fed along
+# the row's own strip (north for row 0, south for row 1), so their streams
+# take the rest of the edge toward that strip, the farthest column nearest to
+# it. A stream in the middle of the row would as soon be routed through the
+# row channel as round the strip.
 set die [$block getDieArea]
 set top [::flow::um [$die yMax]]
 set margin $::cluster::pin_margin
-set halves [list [list [expr {$top / 2 + $margin}] [expr {$top - $margin}]] \
-  [list $margin [expr {$top / 2 - $margin}]]]
-for {set row 0} {$row < $::cluster::rows} {incr row} {
-  set streams {}
-  for {set column 0} {$column < $::cluster::columns} {incr column} {
-    lappend streams [expr {$row * $::cluster::columns + $column}]
+set reach $::cluster::beside_reach
+lassign [master_span west] pins_low pins_high
+proc edge_bands {row bottom top margin reach pins_low pins_high} {
+  set beside [list [expr {$bottom + $pins_low - $reach}] [expr {$bottom + $pins_high + $reach}]]
+  if {$row == 0} {
+    set strip [list [expr {[lindex $beside 1] + $margin}] [expr {$top - $margin}]]
+  } else {
+    set strip [list $margin [expr {[lindex $beside 0] - $margin}]]
   }
-  if {$row > 0} {
-    set streams [lreverse $streams]
-  }
+  return [list $beside $strip]
+}
+
+# Place the west streams by partition row
+proc stream_names {streams} {
   set names {}
   foreach i $streams {
     lappend names "band_valid\[$i\]" {*}[stream_bits band_data $i] "band_credit\[$i\]"
     lappend names "vec_valid\[$i\]" {*}[stream_bits vec_data $i] "vec_credit\[$i\]"
   }
-  ::flow::place_edge_pins [bterms $names] $::cluster::side_layer left [lindex $halves $row]
+  return $names
+}
+for {set row 0} {$row < $::cluster::rows} {incr row} {
+  set first [expr {$row * $::cluster::columns}]
+  set bottom [::flow::um [[[dict get $partitions $first] getBBox] yMin]]
+  lassign [edge_bands $row $bottom $top $margin $reach $pins_low $pins_high] beside strip
+  set others {}
+  for {set column 1} {$column < $::cluster::columns} {incr column} {
+    lappend others [expr {$first + $column}]
+  }
+  if {$row > 0} {
+    set others [lreverse $others]
+  }
+  ::flow::place_edge_pins [bterms [stream_names $first]] $::cluster::side_layer left $beside
+  ::flow::place_edge_pins [bterms [stream_names $others]] $::cluster::side_layer left $strip
 }
 
 # Place the east results by partition row
-for {set row 0} {$row < $::cluster::rows} {incr row} {
-  set streams {}
-  for {set column 0} {$column < $::cluster::columns} {incr column} {
-    lappend streams [expr {$row * $::cluster::columns + $column}]
-  }
-  if {$row == 0} {
-    set streams [lreverse $streams]
-  }
+proc result_names {streams} {
   set names {}
   foreach i $streams {
     lappend names "res_valid\[$i\]" {*}[stream_bits res_data $i]
   }
-  ::flow::place_edge_pins [bterms $names] $::cluster::side_layer right [lindex $halves $row]
+  return $names
+}
+for {set row 0} {$row < $::cluster::rows} {incr row} {
+  set last [expr {($row + 1) * $::cluster::columns - 1}]
+  set bottom [::flow::um [[[dict get $partitions $last] getBBox] yMin]]
+  lassign [edge_bands $row $bottom $top $margin $reach $pins_low $pins_high] beside strip
+  set others {}
+  for {set column [expr {$::cluster::columns - 2}]} {$column >= 0} {incr column -1} {
+    lappend others [expr {$row * $::cluster::columns + $column}]
+  }
+  if {$row > 0} {
+    set others [lreverse $others]
+  }
+  ::flow::place_edge_pins [bterms [result_names $last]] $::cluster::side_layer right $beside
+  ::flow::place_edge_pins [bterms [result_names $others]] $::cluster::side_layer right $strip
 }
 
 # Place the north pins
@@ -152,29 +216,6 @@ proc port_span {names} {
   return [list $low $high]
 }
 
-# Span of a partition's pins on one edge, in its own frame
-proc master_span {edge} {
-  set master [[ord::get_db] findMaster $::cluster::partition_cell]
-  set width [$master getWidth]
-  set low 1e9
-  set high -1e9
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set box [$mterm getBBox]
-    set on_edge [expr {$edge eq "west" ? [$box xMin] == 0 : [$box xMax] == $width}]
-    if {$on_edge} {
-      set low [expr {min($low, [::flow::um [$box yMin]])}]
-      set high [expr {max($high, [::flow::um [$box yMax]])}]
-    }
-  }
-  if {$low > $high} {
-    ::flow::fail "$::cluster::partition_cell has no pin on its $edge edge"
-  }
-  return [list $low $high]
-}
-
 # Fence a group of instances, matched by hierarchical name
 # The global placer reads the group and the detailed placer the region, so
 # each cell joins both. The fence shrinks to whole sites and rows.
@@ -225,17 +266,28 @@ set reach $::cluster::beside_reach
 set halo $::cluster::halo
 lassign [master_span west] west_low west_high
 lassign [master_span east] east_low east_high
+lassign [master_span north] north_low north_high
 foreach p [lsort -integer [dict keys $partitions]] {
   set box [[dict get $partitions $p] getBBox]
   set x0 [::flow::um [$box xMin]]
   set y0 [::flow::um [$box yMin]]
   set x1 [::flow::um [$box xMax]]
+  set y1 [::flow::um [$box yMax]]
   set west [list [expr {$x0 - $halo - $::cluster::beside_width}] [expr {$y0 + $west_low - $reach}] \
     [expr {$x0 - $halo}] [expr {$y0 + $west_high + $reach}]]
   fence distributor_near$p $west [list "u_distributor/u_slice$p/u_near/*"]
   set east [list [expr {$x1 + $halo}] [expr {$y0 + $east_low - $reach}] \
     [expr {$x1 + $halo + $::cluster::beside_width}] [expr {$y0 + $east_high + $reach}]]
   fence merger_near$p $east [list "u_merger/u_slice$p/u_near/*"]
+
+  # Register and status stages stand over the partition's north pins. Left
+  # free, row 1's stages spread into the row channel and the mouth of the
+  # column channel, where they met the streams and the scan hops. The fence
+  # stops at the partition's east edge to keep that corner clear.
+  set control [list [expr {$x0 + $north_low - $reach}] [expr {$y1 + $halo}] \
+    $x1 [expr {$y1 + $halo + $::cluster::control_depth}]]
+  fence control$p $control [list "u_distributor/u_slice$p/u_control_near/*" \
+    "u_merger/u_slice$p/u_status_near/*"]
 
   set names [list "band_valid\[$p\]" "band_credit\[$p\]" "vec_valid\[$p\]" "vec_credit\[$p\]"]
   lassign [port_span [concat $names [stream_bits band_data $p] [stream_bits vec_data $p]]] low high

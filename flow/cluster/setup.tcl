@@ -17,11 +17,13 @@ namespace eval cluster {
   variable pitch_x 150.0
   variable pitch_y 100.0
 
-  # Copies snap to the least common pitch of the top's tracks, so that their
-  # pins meet the tracks: 0.576 um across vertical layers, 0.192 um across
-  # horizontal ones. A copy then sits at most 0.29 um off the exact pitch.
-  variable snap_x 0.576
-  variable snap_y 0.192
+  # Copies snap to the pitch of the layers that carry their pins, so that the
+  # pins meet the top's tracks: M5 on the north edge and M4 on the west and
+  # east edges, both 0.048 um. The 150 um pitch is a whole number of M5
+  # tracks. Across rows a copy sits at most 0.024 um off the exact pitch, so
+  # no channel grows past its width.
+  variable snap_x 0.048
+  variable snap_y 0.048
 
   # Keep-out around each copy, the same as the row cut of the tap step
   variable halo 1.0
@@ -37,6 +39,7 @@ namespace eval cluster {
   variable edge_width 10.0
   variable north_width 240.0
   variable north_depth 14.0
+  variable control_depth 3.24
 
   # Pins
   variable side_layer M4
