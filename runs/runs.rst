@@ -50,3 +50,43 @@ dash means the stage did not produce the figure.
      - 0
      - 4,049
      - ``p02_first_route_and_signoff.rst``
+   * - c02
+     - cluster
+     - clock tree, real abstract, stock tree
+     - -134
+     - -8,450
+     - -126 (SS)
+     - 
+     - 
+     - 
+     - ``c02_cluster_route_and_clock.rst``
+   * - c03
+     - cluster
+     - clock tree, own trunk
+     - -51
+     - -1,910
+     - -46 (SS)
+     - 
+     - 
+     - 
+     - ``c02_cluster_route_and_clock.rst``
+   * - c04
+     - cluster
+     - global route stopped
+     - 
+     - 
+     - 
+     - over 20,000 gcells
+     - 
+     - 
+     - ``c02_cluster_route_and_clock.rst``
+   * - c05
+     - cluster
+     - global route
+     - -409
+     - -2,470
+     - -10 (SS)
+     - 0
+     - 
+     - 
+     - ``c02_cluster_route_and_clock.rst``
