@@ -9,19 +9,18 @@ ports and registers are specified in ``doc/interface.rst``, and the design in
 Views
 -----
 
-``make handoff`` writes the hand-off views of the cluster into
-``build/handoff/``: the GDS, the LEF abstract, Liberty for the slow, typical and
-fast corners, the netlist, the SPEF for each corner and the SDC for each mode.
-The partition's own abstract (LEF and one Liberty file for each corner) is
-written by the partition flow under ``build/partition/abstract/``. Each Liberty
-file is written in a session with only its own corner loaded, from an SDC
-without a driving cell, so that the fast view carries the fast corner's clock
-to output.
+``make partition-abstract`` writes the partition's abstract into
+``build/partition/abstract/``: a LEF with its signal pins on the west, east and
+north edges and its supply pins on M6, and Liberty for the slow, typical and
+fast corners. Each Liberty file is written in a session with only its own
+corner loaded, from an SDC without a driving cell, so that the fast view carries
+the fast corner's clock to output. The cluster's own hand-off views are not
+built yet.
 
 Placement and supply bumps
 --------------------------
 
-The cluster is about 650 x 260 um. Supply enters only from the 50 um bump
+The cluster is 650 x 260 um. Supply enters only from the 50 um bump
 array, with rows of VDD and VSS bumps alternating. Bump columns lie at
 ``x = 0 mod 50 um`` and VDD rows at ``y = 55 mod 100 um`` from the cluster's
 origin, with VSS rows 50 um above each VDD row. The IR figure was computed with
