@@ -180,9 +180,9 @@ Review of the changed plan
 
 The specification and interface, with the credit and issue stages, the pushed
 offset table, the refusals of the second review and the dropped result queue,
-were reviewed again by a reviewer with only the requirements and these two
-documents. The reviewer worked the cases by hand and with small cycle
-simulations of the schedule.
+were reviewed again against the requirements and these two documents alone.
+The cases were worked by hand and with small cycle simulations of the
+schedule.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +261,7 @@ simulations of the schedule.
        cycle after the write's ``cfg_valid``, or later, sets the bit again.
      - ``partition:protocol``
 
-The reviewer also worked these cases and found that they held: the band word
+These cases were also worked and held: the band word
 order for ``D`` of 5 and 6 with ``G`` from 1 to 9, the result spacing with holds
 and across job boundaries (a minimum gap of 5 over 3,000 random job
 sequences, so the dropped queue is not needed), a late refill word and a late
