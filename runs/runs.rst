@@ -90,3 +90,13 @@ dash means the stage did not produce the figure.
      - 
      - 
      - ``c02_cluster_route_and_clock.rst``
+   * - p03
+     - partition
+     - GDS, whole sign-off run
+     - +61.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 4,103
+     - ``p03_denser_grid.rst``

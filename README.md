@@ -11,15 +11,17 @@ gives software a register view over APB, with a March C- memory test over all
 
 ![The routed partition](doc/images/partition_routed.png)
 
-The routed partition (run p02), 138.0 x 88.0 um. The band SRAM and the eight
+The routed partition (run p02; p03 differs only in its denser grid),
+138.0 x 88.0 um. The band SRAM and the eight
 window banks stand on the west half with their pin edges facing short channels,
 the crossbar routes through the centre band, and the lanes fill the east half.
 
 ## Targets and results
 
-The bench figures come from commit `2750a4a`, the RTL as landed. Flow figures
-name their run, recorded in `runs/`. This design is not signed off: the open
-items are listed below.
+The bench figures come from commit `2750a4a`, the RTL as landed, and the
+partition's layout figures from run p03 on that RTL. Every flow figure names its
+run, recorded in `runs/`. The partition gives SIGNOFF PASS (p03). The cluster
+is not signed off: the open items are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,9 +30,10 @@ items are listed below.
 | Cluster latency, port to port, equal for all copies | 20 cycles | 17 for every copy | cluster bench, `+test=workload` |
 | Cluster throughput | 31,000 MACs / 1,000 cycles | 32,111 | cluster bench, `+test=workload` |
 | Partition placed setup, SS, func | WNS no worse than -56 ps | +63.0 ps | p01 |
-| Partition setup, extracted, SS, func | 0 | +48.0 ps | p02 |
-| Partition hold, extracted, FF | 0 | +7.1 ps | p02 |
-| Partition static IR drop at the workload | 0.4% a rail | 0.62% VDD, 0.68% VSS | p02 (open) |
+| Partition setup, extracted, SS, func | 0 | +61.3 ps | p03 |
+| Partition hold, extracted, FF | 0 | +6.3 ps | p03 |
+| Partition static IR drop at the workload | 0.4% a rail | 0.313% (2.19 mV) | p03 |
+| Partition power, workload window | | 25.3 mW, 13.6 mW of it the memories | p03 |
 | SLVT share of cells | at most 32% | 0% | p01 |
 | Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) |
 | Partition starting utilization | 53% | 51.9% | p01 |
@@ -49,18 +52,14 @@ Closed:
 - the bit-exact reference model and its cases;
 - the RTL of both levels, and both benches, whose runs all pass on the RTL;
 - the mutant and coverage bars at both levels;
-- the partition through routing and GDS, with its abstract and timing views,
-  and a whole sign-off run (p02) in which every check but `ir` and `record`
-  passed: slack, clocks, electrical, equivalence, gate simulation, DRC and LVS
-  among them;
+- the partition through routing and GDS, with its abstract and timing views:
+  a whole `signoff run signoff/partition.toml` gives SIGNOFF PASS in both
+  modes (run p03, recorded in `runs/signoff.csv`);
 - the four-state reset check and the scan shift simulation, each seen to fail
   on its bad input.
 
 Open:
 
-- Partition IR drop: 0.62% and 0.68% against 0.4% in p02. The grid straps now
-  have half the pitch, and that run is not yet judged. It stands in
-  `signoff/pending` with `record`, which waits for the first recorded run.
 - The partition's ratio is 1.57:1 against about 1.4:1. The bump pitch fixes
   the array at 150 x 100 um and the channels at 12 um or less, and the
   partition came out smaller than planned; `doc/specification.rst` derives it.
@@ -81,7 +80,7 @@ fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`), about 45 minutes |
+| `make test` | the landing checks that CI runs (`.ci/run`), about 30 minutes on 15 cores |
 | `make model-check` | the reference model's self-test and the check of the committed cases |
 | `make bench` | `signoff` lock, design and bench at both levels |
 | `make partition-ci` | the partition flow through global placement, with its checks |
