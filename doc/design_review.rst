@@ -174,6 +174,16 @@ Changes made during design
        from the lane output register.
      - the RTL's assertion that no group arrives while a beat is pending, the
        bench's five-cycle spacing check
+   * - D2
+     - At global route of the cluster (run c05), the register request from the
+       shared stage in the middle of the north strip to the stage beside the
+       farthest row 1 copy missed setup by 409 ps. The request fans out to all
+       eight copies, and its route must go round the partitions.
+     - high
+     - Register requests and memory test commands take a third stage, above
+       each copy's column in the north strip, and responses, status and fail
+       bits take a third stage back. Streams are unchanged.
+     - cluster bench (all runs), run c06
 
 Review of the changed plan
 --------------------------
@@ -269,3 +279,32 @@ band word, the first-four-groups rule across a job boundary, the window depth
 (a worst live span of 1,005 slots against the 1,006 derived), the memory test
 rules, ``presetn`` alone, the register refusals, the floorplan sizes and the
 recomputed budgets.
+
+Review of the third register stage
+----------------------------------
+
+Change D2 was reviewed against the requirements, the specification and the
+interface alone, with cycle simulations of the cluster RTL around a stand-in
+partition. No fault was found in these cases:
+
+* A register write and read to each partition. The response returns two
+  cycles later than before, and the ``clk`` side waits for ``cfg_done`` with
+  no fixed count, with the address and data held from the accept.
+* A memory test. The last read reaches the partition three cycles after it
+  leaves the controller, its fail bit returns 14 cycles after it, and the
+  controller takes the bits after 16. The test ends 1,298 cycles after its
+  start, inside the 1,280 to 1,500 of the interface.
+* A job start right after a memory test. ``bist_mode`` and the request pass
+  the same stages, so their order is kept.
+* ``rst_n`` alone for 1, 2, 3 and 5 cycles during a register access or a
+  memory test, and ``presetn`` alone during an access. No stale response,
+  status or fail bit reaches the ``clk`` side, and the pending access ends
+  with ``pslverr``.
+* A start on a stale idle bit. A late idle can only refuse a start, and the
+  next access comes at least 36 cycles after a ``cfg_done``.
+
+Two margins are noted. The memory test has two cycles to spare, so another
+stage on either path, or a longer compare in the partition, must raise the
+controller's wait, whose counter already reaches its largest value at 16. The
+stand-in partition dropped ``sts_idle`` with the ``cfg_done`` of a start, which
+the interface does not state.

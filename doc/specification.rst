@@ -257,12 +257,15 @@ Cluster top
      - Contents
    * - stream distributor
      - for each partition, a port register at the west edge and one beside the
-       partition, for both streams, the register requests, the memory test
-       commands and ``rst_n``, and the same two stages on the credits
+       partition, for both streams and ``rst_n``, and the same two stages on
+       the credits; for the register requests and memory test commands, a
+       shared stage in the middle of the north strip, one in the north strip
+       above the partition's column and one beside the partition
    * - result merger
      - for each partition, a register beside it and one at the east edge, in
-       fixed slots, and the same two stages for register responses, status and
-       memory test results
+       fixed slots; for register responses, status and memory test results, a
+       stage beside the partition, one above its column and a last one in the
+       middle of the north strip
    * - APB register block
      - ``pclk`` registers, four-phase request and acknowledge handshakes into
        ``clk`` through ``sync_2ff`` synchronizers
@@ -274,6 +277,16 @@ for all eight. The stages are sized by the farthest copy. The input registers
 beside column 3 and the output registers at the east edge for column 0 are each
 about 530 um from the edge register, which one cycle covers with buffering on
 M4 to M7.
+
+Register requests and responses are not bound by the latency limit, because
+software waits for each access to be acknowledged, so they take a third stage
+each way. With a single stage from the middle of the north strip to the stage
+beside each partition, the farthest row 1 copy missed setup by 409 ps at global
+route (run c05), since the request fans out to all eight copies and its route
+must go round the partitions. The stage above each column splits that path
+into two of at most about 300 um. The memory test controller waits 16 cycles
+after its last read before it takes the fail bits, and the three stages each
+way with the partition's eight-cycle compare need 14 of them.
 
 Clocks and resets
 -----------------

@@ -15,8 +15,8 @@ module spmv_bist (
   output logic        bist_data
 );
 
-  // Cycles from the last read until the fail bits are taken: two request stages, the
-  // partition's eight-cycle compare and two return stages need 12, the rest is margin.
+  // Cycles from the last read until the fail bits are taken: three request stages, the
+  // partition's eight-cycle compare and three return stages need 14, the rest is margin.
   localparam int SETTLE_CYCLES = 16;
 
   logic       marching;

@@ -43,6 +43,16 @@ module spmv_input_slice (
   logic        near_band_credit;
   logic        near_vec_credit;
 
+  logic        mid_cfg_valid;
+  logic        mid_cfg_write;
+  logic [5:0]  mid_cfg_addr;
+  logic [31:0] mid_cfg_wdata;
+  logic        mid_bist_mode;
+  logic        mid_bist_read;
+  logic        mid_bist_write;
+  logic [6:0]  mid_bist_addr;
+  logic        mid_bist_data;
+
   // port stage at the west edge
   spmv_stream_stage u_west (
     .clk             (clk),
@@ -81,10 +91,12 @@ module spmv_input_slice (
     .vec_credit_out  (near_vec_credit)
   );
 
-  // control stage beside the partition
-  spmv_control_stage u_control_near (
+  // control stage in the north strip above the partition's column
+  // The shared request stage broadcasts to every column, and one cycle did
+  // not reach the far row 1 copy at global route, so each copy takes one more.
+  spmv_control_stage u_control_mid (
     .clk            (clk),
-    .rst_n          (stage_rst_n),
+    .rst_n          (rst_n),
     .cfg_valid_in   (cfg_valid),
     .cfg_write_in   (cfg_write),
     .cfg_addr_in    (cfg_addr),
@@ -94,6 +106,30 @@ module spmv_input_slice (
     .bist_write_in  (bist_write),
     .bist_addr_in   (bist_addr),
     .bist_data_in   (bist_data),
+    .cfg_valid_out  (mid_cfg_valid),
+    .cfg_write_out  (mid_cfg_write),
+    .cfg_addr_out   (mid_cfg_addr),
+    .cfg_wdata_out  (mid_cfg_wdata),
+    .bist_mode_out  (mid_bist_mode),
+    .bist_read_out  (mid_bist_read),
+    .bist_write_out (mid_bist_write),
+    .bist_addr_out  (mid_bist_addr),
+    .bist_data_out  (mid_bist_data)
+  );
+
+  // control stage beside the partition
+  spmv_control_stage u_control_near (
+    .clk            (clk),
+    .rst_n          (stage_rst_n),
+    .cfg_valid_in   (mid_cfg_valid),
+    .cfg_write_in   (mid_cfg_write),
+    .cfg_addr_in    (mid_cfg_addr),
+    .cfg_wdata_in   (mid_cfg_wdata),
+    .bist_mode_in   (mid_bist_mode),
+    .bist_read_in   (mid_bist_read),
+    .bist_write_in  (mid_bist_write),
+    .bist_addr_in   (mid_bist_addr),
+    .bist_data_in   (mid_bist_data),
     .cfg_valid_out  (part_cfg_valid),
     .cfg_write_out  (part_cfg_write),
     .cfg_addr_out   (part_cfg_addr),

@@ -28,6 +28,12 @@ module spmv_output_slice (
   logic        near_sts_idle;
   logic [8:0]  near_bist_fail;
 
+  logic        mid_cfg_done;
+  logic        mid_cfg_error;
+  logic [31:0] mid_cfg_rdata;
+  logic        mid_sts_idle;
+  logic [8:0]  mid_bist_fail;
+
   // result stage beside the partition
   // Its reset is rst_n delayed once, which with the east stage's own reset covers the three
   // cycles in which the partition may still send beats from before its reset.
@@ -66,8 +72,8 @@ module spmv_output_slice (
     .bist_fail_out (near_bist_fail)
   );
 
-  // status stage in the north strip
-  spmv_status_stage u_status (
+  // status stage in the north strip above the partition's column
+  spmv_status_stage u_status_mid (
     .clk           (clk),
     .rst_n         (rst_n),
     .cfg_done_in   (near_cfg_done),
@@ -75,6 +81,22 @@ module spmv_output_slice (
     .cfg_rdata_in  (near_cfg_rdata),
     .sts_idle_in   (near_sts_idle),
     .bist_fail_in  (near_bist_fail),
+    .cfg_done_out  (mid_cfg_done),
+    .cfg_error_out (mid_cfg_error),
+    .cfg_rdata_out (mid_cfg_rdata),
+    .sts_idle_out  (mid_sts_idle),
+    .bist_fail_out (mid_bist_fail)
+  );
+
+  // status stage in the middle of the north strip
+  spmv_status_stage u_status (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_done_in   (mid_cfg_done),
+    .cfg_error_in  (mid_cfg_error),
+    .cfg_rdata_in  (mid_cfg_rdata),
+    .sts_idle_in   (mid_sts_idle),
+    .bist_fail_in  (mid_bist_fail),
     .cfg_done_out  (cfg_done),
     .cfg_error_out (cfg_error),
     .cfg_rdata_out (cfg_rdata),
