@@ -385,7 +385,10 @@ the partition would be about 131 x 90 um. The outline is held to a window of 138
 to 143 um by 88 to 96 um, because the array pitch is fixed at 150 x 100 um by
 the bump period and every channel must stay between 4 and 12 um wide. The
 outline script takes the size inside that window that comes closest to 53%,
-which is 138.0 x 88.0 um (1.57:1) at 51.9%. A ratio nearer 1.4:1 would need a
+which is 138.0 x 88.0 um (1.57:1) at 51.9% by its estimate from the
+synthesized netlist. Measured on the floorplan, with the scan flip-flops in
+place, the cells and macros take 52.5% of the core (``make metrics-partition``).
+A ratio nearer 1.4:1 would need a
 taller partition, at a lower utilization, or a narrower one, which opens the
 column channels beyond 12 um.
 
@@ -411,7 +414,7 @@ east edge. Stream pins are on the middle of the west edge, result pins on the
 east edge, and control, memory test and scan pins on the north edge.
 
 Each memory is a ``fakeregfile_128x64``, 8.36 x 33.6 um with all its signal
-pins on one long edge. The nine macros take 9 x 275 = 2,477 um2, about 20% of
+pins on one long edge. The nine macros take 9 x 280.9 = 2,528 um2, about 21% of
 the 138.0 x 88.0 um outline.
 
 Power grid and IR drop
