@@ -86,11 +86,15 @@ module scan_shift_tb;
   initial begin
     string chains_file;
     int edges;
+    logic two_state;
 
     if (!$value$plusargs("chains=%s", chains_file)) begin
       $display("SCAN ERROR: no +chains= file");
       $finish;
     end
+    // A two-state simulator starts every flop at a known value, so the
+    // check that scan_out stays unknown until the chain is full is skipped.
+    two_state = $test$plusargs("two_state");
     $readmemh(chains_file, traced);
     longest = 0;
     for (int k = 0; k < CHAINS; k++) begin
@@ -124,7 +128,7 @@ module scan_shift_tb;
         int index;
         index = edges - length[k];
         if (index < 0) begin
-          if (!$isunknown(scan_out[k])) early[k]++;
+          if (!two_state && !$isunknown(scan_out[k])) early[k]++;
         end else if (index < PATTERN) begin
           if (scan_out[k] !== (pattern[index] ^ invert[k])) begin
             if (wrong[k] == 0) first_wrong[k] = edges;
