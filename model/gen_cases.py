@@ -170,6 +170,21 @@ def bf16_power(exponent, fraction=0, sign=0):
     return (sign << 15) | ((127 + exponent) << 7) | fraction
 
 
+# Rows of p_special_lanes that reach range checks and normalizer paths that the
+# rows above miss. A significand product of 2 or more moves the leading one, so
+# its flush is decided on the second exponent. A sum that lands more than a
+# factor of two below 2^-126 has a negative exponent before the flush, and a
+# cancellation of 16 bits or more takes the widest normalizing shift.
+RANGE_ROWS = [
+    ("product underflow with the leading one moved", [(0x1FC0, 0x1F40), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE)], 0x00000000),
+    ("2^-126, then a product underflow with the leading one moved", [(0x2000, 0x2000), (0x1FC0, 0x1FC0), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE)], 0x00800000),
+    ("sum of a quarter of 2^-126 flushed", [(0x2020, 0x2000), (0xA000, 0x2000), (ZERO, ONE), (ZERO, ONE), (ZERO, ONE)], 0x00000000),
+    ("negative sum of 2^-133 flushed", [(0xA001, 0x2000), (0x2000, 0x2000), (MINUS_ZERO, ONE), (MINUS_ZERO, ONE), (MINUS_ZERO, ONE)], 0x80000000),
+    ("cancellation of 20 bits", [(ONE, ONE), (bf16_power(-20), ONE), (MINUS_ONE, ONE), (ZERO, ONE), (ZERO, ONE)], 0x35800000),
+    ("negative cancellation of 20 bits", [(MINUS_ONE, ONE), (bf16_power(-20, sign=1), ONE), (ONE, ONE), (ZERO, ONE), (ZERO, ONE)], 0xB5800000),
+]
+
+
 def sticky_rows():
     """Rows whose sum rounds on the sticky bit alone.
 
@@ -203,11 +218,13 @@ def lanes_job():
     follow, one group each. The offsets lie 600 columns apart, more than the
     job's rows, so no two reads share a column.
     """
-    directed = SPECIAL_ROWS + BOUNDARY_ROWS
+    directed = SPECIAL_ROWS + BOUNDARY_ROWS + RANGE_ROWS
     sticky = sticky_rows()
     groups = 2 * len(directed) + len(sticky)
     offsets = LANES_OFFSETS
     rows = model.LANES * groups
+    if rows > offsets[1] - offsets[0]:
+        raise SystemExit(f"p_special_lanes: {rows} rows would share columns between diagonals")
     coef = [[0] * rows for _ in offsets]
     x = {}
     for number, (_, pairs, _) in enumerate(directed):
@@ -226,7 +243,16 @@ def lanes_job():
             for diagonal, (coefficient, value) in enumerate(pairs):
                 coef[diagonal][row] = coefficient
                 x[row + offsets[diagonal]] = value
-    return model.Job(groups, list(offsets), coef, x)
+    job = model.Job(groups, list(offsets), coef, x)
+
+    # Stop on a directed row whose stated result the model does not give
+    results = model.row_results(job)
+    for number, (name, _, expected) in enumerate(directed):
+        for row in range(model.LANES * 2 * number, model.LANES * (2 * number + 2)):
+            if results[row] != expected:
+                raise SystemExit(f"directed row '{name}': model gives {results[row]:08x}, "
+                                 f"the row states {expected:08x}")
+    return job
 
 
 def full_offsets(name):
@@ -358,13 +384,16 @@ def build_p_lastcol(folder):
 
 
 def build_p_special_lanes(folder):
-    directed = SPECIAL_ROWS + BOUNDARY_ROWS
+    boundary_end = len(SPECIAL_ROWS) + len(BOUNDARY_ROWS)
+    directed = SPECIAL_ROWS + BOUNDARY_ROWS + RANGE_ROWS
     write_partition(folder, [lanes_job()], [
-        "The directed rows of p_special and rows at the flush boundary, each in all",
-        "four lanes and on both operands: group 2i holds directed row i in its four",
-        "lanes, and group 2i+1 holds the same row with coefficient and value swapped.",
-        f"Directed rows 0 to {len(SPECIAL_ROWS) - 1} are SPECIAL_ROWS and rows {len(SPECIAL_ROWS)} to "
-        f"{len(directed) - 1} are BOUNDARY_ROWS in the generator.",
+        "The directed rows of p_special, rows at the flush boundary and rows for the",
+        "range checks and the widest normalizing shift, each in all four lanes and on",
+        "both operands: group 2i holds directed row i in its four lanes, and group",
+        "2i+1 holds the same row with coefficient and value swapped.",
+        f"Directed rows 0 to {len(SPECIAL_ROWS) - 1} are SPECIAL_ROWS, rows {len(SPECIAL_ROWS)} to "
+        f"{boundary_end - 1} BOUNDARY_ROWS",
+        f"and rows {boundary_end} to {len(directed) - 1} RANGE_ROWS in the generator.",
         f"Groups {2 * len(directed)} and later hold the {len(sticky_rows())} rows of sticky_rows(), one group each,",
         "whose sums round on the sticky bit alone.",
         "Offsets lie 600 columns apart so that every row reads its own five columns.",

@@ -13,6 +13,7 @@ module cluster_tb;
   localparam int CREDIT_RING = 256;
   localparam int VEC_SLOTS = 1024;
   localparam int LATENCY_BOUND = 20;
+  localparam int ISSUE_TO_BEAT = 11;
   localparam int GROUP_SPACING = 5;
   localparam int APB_TIMEOUT = 400;
   localparam int MAX_ERRORS = 10;
@@ -183,6 +184,7 @@ module cluster_tb;
   int res_count [PARTS];
   int group_last_cycle [PARTS][MAX_GROUPS];
   int group_last_answer [PARTS][MAX_GROUPS];
+  int group_last_credit [PARTS][MAX_GROUPS];
   int group_start_cycle [PARTS];
   int beat_cycle [PARTS];
   int first_result_cycle [PARTS];
@@ -197,7 +199,7 @@ module cluster_tb;
   // run state
   int errors = 0;
   int repeats = 0;
-  bit stream_reported [PARTS][11];
+  bit stream_reported [PARTS][12];
   int max_cycles = 20000;
   string test;
   real period_ns;
@@ -446,6 +448,7 @@ module cluster_tb;
       latency_min[p] = 1 << 30;
       for (int g = 0; g < MAX_GROUPS; g++) group_last_cycle[p][g] = -1;
       for (int g = 0; g < MAX_GROUPS; g++) group_last_answer[p][g] = 0;
+      for (int g = 0; g < MAX_GROUPS; g++) group_last_credit[p][g] = 0;
     end
   endfunction
 
@@ -530,6 +533,7 @@ module cluster_tb;
           group = band_group[p * MAX_BAND + band_sent[p]];
           group_last_cycle[p][group] = cycle + 1;
           group_last_answer[p][group] = cycle + 1 - band_credit_cycle[p][band_head[p]];
+          group_last_credit[p][group] = band_credit_cycle[p][band_head[p]];
         end
         band_sent[p]++;
         band_head[p] = (band_head[p] + 1) % CREDIT_RING;
@@ -608,6 +612,13 @@ module cluster_tb;
             if (latency_checked[p] && early >= 0 && latency > LATENCY_BOUND)
               fail_stream(p, 9, $sformatf("partition %0d: group %0d latency %0d cycles (last word %0d cycles early)", p,
                                           group, latency, early));
+
+            // A word issues exactly BAND_LOOKAHEAD cycles after its credit, or whole rotations
+            // later after a hold, and the last beat follows the issue by 11 cycles. The two
+            // stages each way cancel between the credit and the beat, so no group may leave sooner.
+            if (cycle - group_last_credit[p][group] < band_lookahead_cfg[p] + ISSUE_TO_BEAT)
+              fail_stream(p, 11, $sformatf("partition %0d: group %0d left %0d cycles after the credit of its last word, BAND_LOOKAHEAD %0d + %0d at least",
+                                           p, group, cycle - group_last_credit[p][group], band_lookahead_cfg[p], ISSUE_TO_BEAT));
           end
           if (first_result_cycle[p] < 0) begin
             first_result_cycle[p] = cycle;
@@ -1495,7 +1506,7 @@ module cluster_tb;
   initial begin
     clear_progress();
     for (int p = 0; p < PARTS; p++) begin
-      for (int kind = 0; kind < 11; kind++) stream_reported[p][kind] = 1'b0;
+      for (int kind = 0; kind < 12; kind++) stream_reported[p][kind] = 1'b0;
       band_stray_request[p] = 0;
       band_stray_sent[p] = 0;
       band_owed[p] = 0;
