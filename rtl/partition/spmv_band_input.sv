@@ -121,14 +121,25 @@ module spmv_band_input (
     .bist_wdata (bist_wdata)
   );
 
+`ifndef SYNTHESIS
+  // Check from the first reset on, since the state before it is arbitrary
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Staging is read in arrival order and never overrun
   always_ff @(posedge clk) begin
-    if (rst_n && issue) begin
+    if (rst_n && checking && issue) begin
       assert (word_ready);
     end
-    if (rst_n && accept) begin
+    if (rst_n && checking && accept) begin
       assert (staged != 8'd128);
     end
   end
+`endif
 
 endmodule

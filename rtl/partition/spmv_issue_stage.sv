@@ -112,12 +112,23 @@ module spmv_issue_stage (
   assign retire_base = base;
   assign retire_groups = finished;
 
+`ifndef SYNTHESIS
+  // Check from the first reset on, since the state before it is arbitrary
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Issue replays exactly the positions that were granted
   always_ff @(posedge clk) begin
-    if (rst_n && replay_step) begin
+    if (rst_n && checking && replay_step) begin
       assert (has_word == (replay_code == GRANT));
     end
   end
+`endif
 
   // Address the two banks of the position's words
   logic [2:0] bank_low;

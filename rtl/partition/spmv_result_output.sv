@@ -43,11 +43,22 @@ module spmv_result_output (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check from the first reset on, since the state before it is arbitrary
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && sum_valid) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking && sum_valid) begin
       assert (!second);
       assert (recent == 4'd0);
     end
   end
+`endif
 
 endmodule

@@ -144,13 +144,24 @@ module spmv_vector_window (
 
   assign occupied = arrived - retired;
 
+`ifndef SYNTHESIS
+  // Check from the first reset on, since the state before it is arbitrary
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && accept) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking && accept) begin
       assert (occupied < 11'd1024);
     end
-    if (rst_n && retire) begin
+    if (rst_n && checking && retire) begin
       assert (!empty);
     end
   end
+`endif
 
 endmodule
