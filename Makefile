@@ -8,13 +8,18 @@ SIGNOFF ?= signoff
 -include flow/partition/partition.mk
 -include flow/cluster/cluster.mk
 include scripts/verification.mk
+-include scripts/flat_timing/flat_timing.mk
+-include scripts/metrics/metrics.mk
+-include scripts/ir_maps/ir_maps.mk
 
-.PHONY: help test model-check cases cases-check bench bench-partition bench-cluster
+.PHONY: help test model-check cases cases-check bench bench-partition bench-cluster signoff handoff
 
 help:
 	@echo "make test             the landing checks that CI runs"
 	@echo "make model-check      reference model self-test and case check"
 	@echo "make bench            signoff lock, design and bench at both levels"
+	@echo "make signoff          both levels from the sources to GDS, signoff and the own scripts (hours)"
+	@echo "make handoff          collect GDS, LEF, Liberty, netlist, SPEF, SDC and IR maps after make signoff"
 
 # landing checks, as CI runs them
 test:
@@ -36,3 +41,11 @@ bench-partition:
 
 bench-cluster:
 	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench
+
+# full build and sign-off, outside CI
+signoff:
+	scripts/signoff_all.sh
+
+# hand-off views
+handoff: cluster-views
+	scripts/handoff.sh

@@ -27,17 +27,49 @@ step() {
     fi
 }
 
+# Run a step in the background
+# Its verdict is collected by collect at the end.
+background=()
+
+step_background() {
+    local name=$1
+    shift
+    echo "check $name: started in the background: $*"
+    ( step "$name" "$@" > build/checks/$name.summary 2>&1
+      grep -q ": passed in" build/checks/$name.summary ) &
+    background+=("$name:$!")
+}
+
+collect() {
+    local entry name pid
+    for entry in "${background[@]}"; do
+        name=${entry%%:*}
+        pid=${entry##*:}
+        if wait "$pid"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
+        cat build/checks/$name.summary
+    done
+}
+
 # Accept SIGNOFF PARTIAL, which a run with --only or --early gives when
 # every check that ran passed or is listed as open.
 signoff_step() {
     signoff run "$@" | tee /dev/stderr | grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)"
 }
 
+# The cluster's bench, with its long compile, runs beside the other steps.
+step_background bench-cluster signoff_step signoff/cluster.toml --only lock,design,bench,mutants,coverage -j 7 \
+    --out build/checks/so_cluster
 step model make model-check
-step bench-partition signoff_step signoff/partition.toml --only lock,design,bench,mutants -j 12 --out build/checks/so_partition
-step bench-cluster signoff_step signoff/cluster.toml --only lock,design,bench,mutants -j 12 --out build/checks/so_cluster
+step bench-partition signoff_step signoff/partition.toml --only lock,design,bench,mutants,coverage -j 6 \
+    --out build/checks/so_partition
 step xcheck make xcheck
 step xcheck-bad make xcheck-bad
+step ir-maps-bad make ir-maps-bad
 step partition-place make partition-ci
 step early-partition signoff_step signoff/partition.toml --early build/partition/results/asap7/spmv_partition/base/3_3_place_gp.odb --out build/checks/so_partition_early
 step cluster-synth make cluster-synth
@@ -48,6 +80,7 @@ step floorplan-bad make check-floorplan-bad
 placed=build/partition/results/asap7/spmv_partition/base/3_3_place_gp.odb
 step scan-shift make scan-shift SCAN_NETLIST=$placed
 step scan-shift-bad make scan-shift-bad SCAN_NETLIST=$placed
+collect
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -12,7 +12,8 @@ CLUSTER_PARTITION_WIDTH ?= 140
 CLUSTER_PARTITION_HEIGHT ?= 96
 CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
-.PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-bumps \
+.PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
+        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-bumps cluster-sources \
         cluster-check cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad
 
 # Partition ports
@@ -40,7 +41,8 @@ CLUSTER_SOURCES = $(filter-out %/sram_1r1w_128x64.sv,$(sort $(wildcard rtl/commo
 CLUSTER_LEF = $(or $(CLUSTER_ABSTRACT),$(CLUSTER_WORK)/partition/spmv_partition.lef)
 CLUSTER_COMMON = flow/cluster/config.mk flow/lib/flow.tcl flow/cluster/setup.tcl \
                  flow/cluster/cluster.sdc constraints/cluster.func.sdc $(CLUSTER_LEF) \
-                 $(wildcard build/partition/abstract/spmv_partition_slow.lib)
+                 $(wildcard build/partition/abstract/spmv_partition_slow.lib) \
+                 $(wildcard build/partition/abstract/spmv_partition_fast.lib)
 
 # Synthesis with the partitions as black boxes
 cluster-synth: cluster-placeholder
@@ -75,17 +77,74 @@ cluster-cts: cluster-place
 	    -out $(CLUSTER_RESULTS)/4_cts.odb \
 	    -- $(CLUSTER_ORFS) do-cts
 
-# Global route, where congestion is judged
+# Global route, where congestion is judged, with repair at both corners
+CLUSTER_CORNERS = CORNERS="slow fast"
+
 cluster-grt: cluster-cts
 	@$(CLUSTER_STAGE) global-route $(CLUSTER_STAMPS)/grt \
 	    -in $(CLUSTER_STAMPS)/cts $(CLUSTER_COMMON) \
 	    -out $(CLUSTER_RESULTS)/5_1_grt.odb \
-	    -- $(CLUSTER_ORFS) do-5_1_grt
+	    -- $(CLUSTER_ORFS) $(CLUSTER_CORNERS) do-5_1_grt
+
+# Detailed routing, fill and the final database
+cluster-route: cluster-grt
+	@$(CLUSTER_STAGE) detailed-route $(CLUSTER_STAMPS)/route \
+	    -in $(CLUSTER_STAMPS)/grt $(CLUSTER_COMMON) flow/cluster/route_names.tcl \
+	    -out $(CLUSTER_RESULTS)/5_route.odb \
+	    -- $(CLUSTER_ORFS) $(CLUSTER_CORNERS) PRE_DETAIL_ROUTE_TCL=flow/cluster/route_names.tcl \
+	       do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Repair on the routed database
+# Slew, hold, the scan outputs' buffers and the router's last markers, then
+# the changed nets are routed again.
+cluster-eco: cluster-route
+	@$(CLUSTER_STAGE) eco $(CLUSTER_STAMPS)/eco \
+	    -in $(CLUSTER_STAMPS)/route $(CLUSTER_COMMON) flow/cluster/eco_extract.tcl flow/cluster/eco.tcl \
+	    -out $(CLUSTER_RESULTS)/5_route.odb \
+	    -- bash -c '$(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
+
+cluster-final: cluster-eco
+	@$(CLUSTER_STAGE) final $(CLUSTER_STAMPS)/final \
+	    -in $(CLUSTER_STAMPS)/eco $(CLUSTER_COMMON) flow/cluster/final_layers.tcl \
+	    -out $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.spef \
+	    -- $(CLUSTER_ORFS) $(CLUSTER_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Stream out with the partition's layout
+cluster-gds: cluster-final
+	@$(CLUSTER_STAGE) gds $(CLUSTER_STAMPS)/gds \
+	    -in $(CLUSTER_STAMPS)/final $(CLUSTER_COMMON) \
+	        build/partition/results/asap7/spmv_partition/base/6_final.gds \
+	    -out $(CLUSTER_RESULTS)/6_final.gds \
+	    -- $(CLUSTER_ORFS) do-gds
+
+# Hand-off views, one session a corner
+CLUSTER_HANDOFF = build/handoff/cluster
+CLUSTER_VIEWS = $(foreach corner,slow typical fast,$(CLUSTER_HANDOFF)/spmv_cluster_$(corner).lib)
+
+cluster-views: cluster-final
+	@$(CLUSTER_STAGE) views $(CLUSTER_STAMPS)/views \
+	    -in $(CLUSTER_STAMPS)/final $(CLUSTER_COMMON) flow/cluster/abstract.tcl constraints/cluster.func.sdc \
+	    -out $(CLUSTER_HANDOFF)/spmv_cluster.lef $(CLUSTER_HANDOFF)/spmv_cluster.v $(CLUSTER_VIEWS) \
+	    -- bash -c 'for corner in slow typical fast; do \
+	                    $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	                        CORNERS=$$corner CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) || exit 1; \
+	                done'
 
 # Bump map and supply feed points
 cluster-bumps: cluster-floorplan
 	BUMPS_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb BUMPS_OUT=$(CLUSTER_WORK)/bumps \
 	  openroad -no_init -exit flow/cluster/bumps.tcl
+
+# The sign-off configuration includes a committed copy of the feed points,
+# which must equal the ones that this floorplan gives.
+cluster-sources: cluster-bumps
+	@if cmp -s $(CLUSTER_WORK)/bumps/power_sources.toml signoff/cluster_sources.toml; then \
+	  echo "cluster-sources: signoff/cluster_sources.toml matches the floorplan"; \
+	else \
+	  echo "cluster-sources: signoff/cluster_sources.toml differs from $(CLUSTER_WORK)/bumps/power_sources.toml;"; \
+	  echo "  copy it over and commit it with the floorplan change"; exit 1; \
+	fi
 
 # Floorplan and scan targets on the placed database
 # CHECK_FAULT=pin (or orientation, halo, channel, chain) plants a fault to

@@ -28,9 +28,18 @@ PARTITION_ABSTRACT ?= build/partition/abstract
 CLUSTER_PLACEHOLDER = $(WORK_HOME)/partition/spmv_partition.lef
 export PARTITION_LEF = $(or $(wildcard $(PARTITION_ABSTRACT)/spmv_partition.lef),$(CLUSTER_PLACEHOLDER))
 export PARTITION_LIB = $(wildcard $(PARTITION_ABSTRACT)/spmv_partition_slow.lib)
+export PARTITION_GDS = $(wildcard build/partition/results/asap7/spmv_partition/base/6_final.gds)
 
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_LIB)
+
+# Corners from global route on
+# The clock tree is balanced at the slow corner alone, against the slow
+# view's insertion delay. Global route and the stages after it are given
+# CORNERS = slow fast, so that hold is repaired at the fast corner too.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(PARTITION_ABSTRACT)/spmv_partition_fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(wildcard $(PARTITION_ABSTRACT)/spmv_partition_typical.lib)
 
 # Cells kept out
 # DFFHQx4, DFFLQx4 and DFFASRHQNx1 have no scan twin. The platform sets this
@@ -77,3 +86,15 @@ export PRE_CTS_TCL = $(CLUSTER_FLOW)/clock.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+# Hold margin
+# Flat timing read hold inside a block a few picoseconds worse than the block
+# alone, and the routed parasitics move it a few more.
+export HOLD_SLACK_MARGIN = 10
+
+# Routing and finishing
+# M8 and M9 carry only the grid, and the platform gives them no resistance,
+# which stops the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final_layers.tcl
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -289,6 +289,15 @@ foreach p [lsort -integer [dict keys $partitions]] {
   fence control$p $control [list "u_distributor/u_slice$p/u_control_near/*" \
     "u_merger/u_slice$p/u_status_near/*"]
 
+  # The mid stages stand in the north strip above the partition's column,
+  # row 0's copy beneath row 1's, so that neither hop of a register request or
+  # response spans more than half the cluster.
+  set column_top [::flow::um [[[dict get $partitions [expr {$p % $::cluster::columns}]] getBBox] yMax]]
+  set step [expr {$::cluster::control_depth + $::cluster::mid_gap}]
+  set low [expr {$column_top + $halo + $step * (1 + $p / $::cluster::columns)}]
+  fence mid$p [list [expr {$x0 + $north_low - $reach}] $low $x1 [expr {$low + $::cluster::control_depth}]] \
+    [list "u_distributor/u_slice$p/u_control_mid/*" "u_merger/u_slice$p/u_status_mid/*"]
+
   set names [list "band_valid\[$p\]" "band_credit\[$p\]" "vec_valid\[$p\]" "vec_credit\[$p\]"]
   lassign [port_span [concat $names [stream_bits band_data $p] [stream_bits vec_data $p]]] low high
   fence distributor_port$p [list $core_x0 $low [expr {$core_x0 + $::cluster::edge_width}] $high] \

@@ -30,18 +30,42 @@ proc ::cluster::sync_first {flops} {
   return [concat $first $rest]
 }
 
+# Remove the cells that drove only a disconnected port
+# Timing-driven placement buffers the partition's scan output all the way to
+# its port before the chains are stitched, and in RTL a tie cell holds the
+# pclk chain's port. Walking back from the port's old net, each tie, buffer
+# or inverter whose output now drives nothing goes, with its net.
+proc ::cluster::drop_dangling {net} {
+  set count 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+      break
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [$inst findITerm A]
+    set feed [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr count
+    set net $feed
+  }
+  return $count
+}
+
 # Join a list of flops behind a net and drive a scan output from the last
-# The constant that held the port in RTL goes, with its tie cell.
 proc ::cluster::stitch {previous flops port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set old_net [$bterm getNet]
   $bterm disconnect
-  if {$old_net ne "NULL" && $old_net ne $previous && [llength [$old_net getBTerms]] == 0} {
-    set iterms [$old_net getITerms]
-    if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [[lindex $iterms 0] getInst]
-      odb::dbNet_destroy $old_net
+  if {$old_net ne "NULL" && $old_net ne $previous} {
+    set dropped [::cluster::drop_dangling $old_net]
+    if {$dropped} {
+      ::flow::say "$port: $dropped cells that drove only the port removed"
     }
   }
   foreach inst $flops {

@@ -40,6 +40,7 @@ namespace eval cluster {
   variable north_width 240.0
   variable north_depth 14.0
   variable control_depth 3.24
+  variable mid_gap 0.54
 
   # Pins
   variable side_layer M4

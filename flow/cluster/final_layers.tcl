@@ -1,0 +1,5 @@
+# Grid layer resistance for the final report
+
+# Take the extraction rules' sheet values for the two grid layers
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
