@@ -14,8 +14,36 @@ Views
 north edges and its supply pins on M6, and Liberty for the slow, typical and
 fast corners. Each Liberty file is written in a session with only its own
 corner loaded, from an SDC without a driving cell, so that the fast view carries
-the fast corner's clock to output. The cluster's own hand-off views are not
-built yet.
+the fast corner's clock to output.
+
+``make handoff``, after ``make signoff``, collects the cluster's views in
+``build/handoff/``, with a SHA-256 list of every file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``cluster/spmv_cluster.gds``
+     - the cluster's layout, with the eight partitions and their memories
+   * - ``cluster/spmv_cluster.lef``
+     - abstract, with every layer up to M7 blocked and the supply pins on M9
+   * - ``cluster/spmv_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views, each written with one corner loaded
+   * - ``cluster/spmv_cluster.v``
+     - the routed netlist, with the partitions as cells
+   * - ``cluster/spmv_cluster_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted parasitics of the top
+   * - ``cluster/spmv_cluster.func.sdc``, ``.shift.sdc``
+     - constraints by mode
+   * - ``partition/``
+     - the same views of ``spmv_partition``
+   * - ``ir/``
+     - the static IR maps of both nets at the peak workload, for each level
+
+The cluster's timing views leave out paths inside the partitions. For timing
+across the hierarchy, link ``spmv_partition.v`` into every copy and read its
+SPEF once per copy, as ``make flat-timing`` does.
 
 Placement and supply bumps
 --------------------------

@@ -100,3 +100,13 @@ dash means the stage did not produce the figure.
      - 0
      - 4,103
      - ``p03_denser_grid.rst``
+   * - c06
+     - cluster
+     - GDS, whole sign-off run (FAIL)
+     - +22.4
+     - 0
+     - -25.4
+     - 0
+     - 1
+     - 4,697
+     - ``c06_cluster_first_gds.rst``
