@@ -110,3 +110,13 @@ dash means the stage did not produce the figure.
      - 1
      - 4,697
      - ``c06_cluster_first_gds.rst``
+   * - c07
+     - cluster
+     - ECO on the routed database, stopped in detailed routing
+     - 
+     - 
+     - +5.0 (repair)
+     - 
+     - 445 after pass 1
+     - 
+     - ``c07_cluster_eco.rst``

@@ -96,7 +96,9 @@ cluster-route: cluster-grt
 
 # Repair on the routed database
 # Slew, hold, the scan outputs' buffers and the router's last markers, then
-# the changed nets are routed again.
+# the changed nets are routed again. It writes 5_route.odb in place, so run
+# cluster-final after it. It is not yet part of the chain to GDS, because its
+# detailed routing stops on a pin without an access point (run c07).
 cluster-eco: cluster-route
 	@$(CLUSTER_STAGE) eco $(CLUSTER_STAMPS)/eco \
 	    -in $(CLUSTER_STAMPS)/route $(CLUSTER_COMMON) flow/cluster/eco_extract.tcl flow/cluster/eco.tcl \
@@ -104,9 +106,9 @@ cluster-eco: cluster-route
 	    -- bash -c '$(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
 
-cluster-final: cluster-eco
+cluster-final: cluster-route
 	@$(CLUSTER_STAGE) final $(CLUSTER_STAMPS)/final \
-	    -in $(CLUSTER_STAMPS)/eco $(CLUSTER_COMMON) flow/cluster/final_layers.tcl \
+	    -in $(CLUSTER_STAMPS)/route $(CLUSTER_COMMON) flow/cluster/final_layers.tcl \
 	    -out $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.spef \
 	    -- $(CLUSTER_ORFS) $(CLUSTER_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 

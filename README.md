@@ -80,15 +80,18 @@ Open:
   the scan outputs' missing port buffers, gate-level simulation (assertions in
   the partition's RTL before the first reset, since fixed) and the clk-pclk
   crossings (since listed). The repair on the routed database
-  (`make cluster-eco`) is written and was running when this was committed. The
-  run stopped before power, IR drop, DRC and routing, so the cluster's IR
-  figure and its maps are not yet measured.
+  (`make cluster-eco`, run c07) fixes slew and hold and buffers the scan
+  outputs, but its detailed routing stops on a pin without an access point,
+  so it is not yet part of the chain to GDS.
 - The cluster's port registers are clocked 41.2 ps (east) and 37.8 ps (north)
   from their mean after routing, against the 30 ps that the tree was built to
   (`make metrics-cluster`, open in `signoff/pending`).
-- Flat timing across the hierarchy (`make flat-timing`) and the scan shift
-  through the cluster's final netlist wait for the repaired cluster; both ran
-  on earlier databases of it.
+- Flat timing across the hierarchy on the routed cluster of c06
+  (`make flat-timing`) passes setup at SS (+16.9 ps) and misses hold by
+  5.2 ps at SS (16 endpoints, from the partitions' result outputs to the
+  merger's stage beside them) and by 14.9 ps at FF (385 endpoints). Every copy
+  has the same 2 stages in and 2 out. The scan shift through the cluster's
+  final netlist passes on all nine chains (4,380 to 4,404 flops, and 83).
 - The partition's ratio is 1.57:1 against about 1.4:1. The bump pitch fixes
   the array at 150 x 100 um and the channels at 12 um or less, and the
   partition came out smaller than planned; `doc/specification.rst` derives it.
@@ -112,7 +115,8 @@ else is fetched.
 | `make model-check` | the reference model's self-test and the check of the committed cases |
 | `make bench` | `signoff` lock, design and bench at both levels |
 | `make partition-gds partition-abstract` | the partition to GDS, and its LEF and Liberty views |
-| `make cluster-gds` | the cluster to GDS, through its ECO stage |
+| `make cluster-gds` | the cluster to GDS |
+| `make cluster-eco` | the repair on the routed cluster (open, run c07) |
 | `make check-floorplan`, `make cluster-check` | the floorplan and scan targets on a placed database |
 | `make xcheck`, `make scan-shift`, `make scan-shift-cluster` | the four-state reset check and the scan shift simulations |
 | `make flat-timing` | timing across the hierarchy at SS and FF in both modes, and the stage count of each copy |
