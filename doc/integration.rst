@@ -52,7 +52,11 @@ The cluster is 650 x 260 um. Supply enters only from the 50 um bump
 array, with rows of VDD and VSS bumps alternating. Bump columns lie at
 ``x = 0 mod 50 um`` and VDD rows at ``y = 55 mod 100 um`` from the cluster's
 origin, with VSS rows 50 um above each VDD row. The IR figure was computed with
-the bumps in exactly this phase.
+the bumps in exactly this phase. The bumps on the cluster's edges (the columns
+at x = 0 and 650 um, and the rows at y = 5 and 255 um) are shared with the
+neighbouring clusters, and the IR figure counts them as feeding the straps
+under the part of their pads inside the outline, so the chip's bump array must
+continue across the cluster's edges without a gap.
 
 The cluster is 260 um tall, which is not a multiple of the 100 um bump period
 across rows. Place every cluster with its origin at a multiple of 50 um in x

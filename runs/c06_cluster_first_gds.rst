@@ -97,6 +97,31 @@ more than at the clock tree: the east stages sit 41.2 ps from the mean of the
 port registers and the north ones 37.8 ps, against the 30 ps that the tree was
 built to.
 
+Second pass on the same layout
+------------------------------
+
+With the RTL assertions starting at the first reset and the crossings and the
+ignored address bits listed, the checks that the first run had not reached
+were run on the same GDS (``--only``). ``gatesim`` (14 runs on the synthesized
+and final netlists), ``power`` (222.0 mW), ``structure`` and ``crossings``
+passed. ``routing`` failed on the router's one marker::
+
+    rules/Metal_Spacing/M3: 1 ... VSS and net15137 at 567.369 127.416 um
+
+``ir`` failed. The feed points took only the bumps whose pads lie wholly
+inside the outline, which leaves the outer 40 um of the west and south edges
+without a VSS bump::
+
+    drop/VDD: 2.6307 % (at most 2), 18.4 mV at u_part0 (100.02, 179.408)
+    drop/VSS: 3.0203 % (at most 2), 21.1 mV at hold23059 (1.323, 21.06)
+
+The bumps on the cluster's edges are shared with its neighbours and hold the
+rails at the supply, so they now feed the straps under the part of their pads
+inside the outline (84 bumps, ``signoff/cluster_sources.toml``). The drop fell
+to 2.2579% on VDD and 2.0489% on VSS, still over 2.0%, with the worst point at
+each partition's supply node and every copy within 0.3 mV of the others
+(``make ir-maps-cluster``, ``doc/images/cluster_ir_*.png``).
+
 What followed
 -------------
 

@@ -17,18 +17,20 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 file mkdir $::env(BUMPS_OUT)
 
 # Lay out the lattice
-# Bumps whose pad lies wholly inside the outline belong to this cluster.
+# Every bump whose pad reaches into the outline feeds it. A pad on the edge
+# is shared with the neighbouring cluster, and feeds the straps under its
+# part inside the outline, since the bump holds its rail at the supply.
 lassign [cluster::partition_size] part_width part_height
 lassign [cluster::bump_phase $part_width $part_height] phase_x phase_y
 set pitch $cluster::bump_pitch
 set pad [expr {$cluster::bump_pad / 2.0}]
 set bumps {}
-for {set x $phase_x} {$x <= $die_width - $pad} {set x [expr {$x + $pitch}]} {
-  if {$x < $pad} {
+for {set x $phase_x} {$x < $die_width + $pad} {set x [expr {$x + $pitch}]} {
+  if {$x <= -$pad} {
     continue
   }
-  for {set y [expr {$phase_y - 2 * $pitch}]} {$y <= $die_height - $pad} {set y [expr {$y + $pitch}]} {
-    if {$y < $pad} {
+  for {set y [expr {$phase_y - 2 * $pitch}]} {$y < $die_height + $pad} {set y [expr {$y + $pitch}]} {
+    if {$y <= -$pad} {
       continue
     }
     set row [expr {round(($y - $phase_y) / $pitch)}]

@@ -39,7 +39,7 @@ repairs them is the next run. The figures below come from the commits named in
 | Partition power, workload window | | 25.3 mW, 13.6 mW of it the memories | p03 |
 | Cluster setup, extracted, SS, func | 0 | met at every corner (flow's final report +22.4 ps) | c06 |
 | Cluster hold, extracted, FF | 0 | -25.4 ps, 765 endpoints (open) | c06 |
-| Cluster static IR drop at 1.25 x the workload | 2.0% a rail | not reached | c06 |
+| Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 2.258% VDD, 2.049% VSS at 222 mW (open); copies within 0.3 mV | c06 |
 | SLVT share of cells | at most 32% | partition 0%, cluster 8.83% | p03, c06 (`make metrics-*`) |
 | Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) |
 | Partition starting utilization | 53% | 52.5% | p01 (`make metrics-partition`) |
@@ -83,6 +83,10 @@ Open:
   (`make cluster-eco`, run c07) fixes slew and hold and buffers the scan
   outputs, but its detailed routing stops on a pin without an access point,
   so it is not yet part of the chain to GDS.
+- The cluster's static IR drop is 2.258% on VDD and 2.049% on VSS against
+  2.0%, with the bumps on its edges counted (maps in `doc/images/`). Every
+  copy sees the same drop within 0.3 mV. The DRC deck on the cluster's whole
+  GDS had not finished when this was recorded.
 - The cluster's port registers are clocked 41.2 ps (east) and 37.8 ps (north)
   from their mean after routing, against the 30 ps that the tree was built to
   (`make metrics-cluster`, open in `signoff/pending`).
