@@ -2,7 +2,7 @@
 
 CLUSTER_WORK = build/cluster
 CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/spmv_cluster/base
-CLUSTER_THREADS ?= 4
+CLUSTER_THREADS ?= 12
 CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=flow/cluster/config.mk WORK_HOME=$(CLUSTER_WORK) \
                NUM_CORES=$(CLUSTER_THREADS)
@@ -96,19 +96,21 @@ cluster-route: cluster-grt
 
 # Repair on the routed database
 # Slew, hold, the scan outputs' buffers and the router's last markers, then
-# the changed nets are routed again. It writes 5_route.odb in place, so run
-# cluster-final after it. It is not yet part of the chain to GDS, because its
-# detailed routing stops on a pin without an access point (run c07).
+# the changed nets are routed again, each step in a session of its own. It
+# starts from the router's database with fill (5_3_fillcell.odb) and writes
+# 5_route.odb, where the final stage starts.
 cluster-eco: cluster-route
 	@$(CLUSTER_STAGE) eco $(CLUSTER_STAMPS)/eco \
 	    -in $(CLUSTER_STAMPS)/route $(CLUSTER_COMMON) flow/cluster/eco_extract.tcl flow/cluster/eco.tcl \
+	        flow/cluster/eco_route.tcl \
 	    -out $(CLUSTER_RESULTS)/5_route.odb \
 	    -- bash -c '$(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
+	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	                $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route'
 
-cluster-final: cluster-route
+cluster-final: cluster-eco
 	@$(CLUSTER_STAGE) final $(CLUSTER_STAMPS)/final \
-	    -in $(CLUSTER_STAMPS)/route $(CLUSTER_COMMON) flow/cluster/final_layers.tcl \
+	    -in $(CLUSTER_STAMPS)/eco $(CLUSTER_COMMON) flow/cluster/final_layers.tcl \
 	    -out $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.spef \
 	    -- $(CLUSTER_ORFS) $(CLUSTER_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 

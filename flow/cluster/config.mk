@@ -87,6 +87,12 @@ export POST_CTS_TCL = $(CLUSTER_FLOW)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
+# Slew margin
+# Global route's wire estimate passed 252 pins that the extracted wires put
+# over the Liberty limit in run c06 (worst 552 ps, on long wires to the port
+# stages), so repair aims a fifth below that limit.
+export SLEW_MARGIN = 20
+
 # Hold margin
 # Flat timing read hold inside a block a few picoseconds worse than the block
 # alone, and the routed parasitics move it a few more.

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set block [ord::get_db_block]
 
 # Note every instance as routed
@@ -99,7 +99,8 @@ for {set k 0} {$k <= 8} {incr k} {
 
 # Repair slew and hold against the extracted wires
 # Cells that stand already are locked, so that only new and resized cells
-# move in legalization.
+# move in legalization. The 10 ps hold margin covers the 6 ps by which flat
+# timing read the partition's boundary worse than its timing view (c06).
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -113,7 +114,7 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -verbose
-repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
+repair_timing -hold -setup_margin 0 -hold_margin 10 -verbose
 
 # Free the resized cells too, since a wider cell must find room
 foreach inst $locked {
@@ -156,17 +157,3 @@ foreach name $changed {
 }
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-set channel [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt r]
-set left [regexp -all -line {^violation type:} [read $channel]]
-close $channel
-::flow::say "router markers after the repair: $left"
-
-# Fill and connect the new cells
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Keep the router's own database beside the repaired one
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_2_route_router.odb
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

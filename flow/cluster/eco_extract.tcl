@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 
 # Extract in a session of its own
 # Extraction drops the router's patches from the database in memory, so the

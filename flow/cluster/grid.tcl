@@ -16,9 +16,9 @@ lassign [cluster::partition_size] part_width part_height
 lassign [cluster::bump_phase $part_width $part_height] bump_x bump_y
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set period $cluster::strap_period
 set offsets {}
 foreach {layer centre corner} [list M7 $bump_x [$core xMin] M8 $bump_y [$core yMin] M9 $bump_x [$core xMin]] {
+  set period [set cluster::[string tolower $layer]_period]
   set offset [expr {$centre + $period / 4.0 - double($corner) / $dbu}]
   dict set offsets $layer [format %.3f [expr {$offset - $period * floor($offset / $period)}]]
 }
@@ -30,6 +30,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 foreach layer {M7 M8 M9} {
   set width [set cluster::[string tolower $layer]_width]
+  set period [set cluster::[string tolower $layer]_period]
   add_pdn_stripe -grid top -layer $layer -width $width -spacing [expr {$period / 2.0 - $width}] \
     -pitch $period -offset [dict get $offsets $layer]
 }

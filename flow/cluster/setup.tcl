@@ -55,11 +55,16 @@ namespace eval cluster {
 
   # Straps
   # Each net repeats every strap period, and the two nets stand half a
-  # period apart.
-  variable strap_period 10.0
+  # period apart. Both periods divide the bump pitch. M8 and M9 carry only
+  # the grid and stand at their widest with the 1 um spacing that wide
+  # metal needs. M7 also carries signals over the partitions, so its straps
+  # are kept sparser.
+  variable m7_period 10.0
   variable m7_width 0.544
-  variable m8_width 1.6
-  variable m9_width 1.6
+  variable m8_period 5.0
+  variable m8_width 1.5
+  variable m9_period 5.0
+  variable m9_width 1.5
 
   # Lower left corner of the array, centred in the outline
   proc array_origin {part_width part_height} {
