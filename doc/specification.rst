@@ -431,6 +431,33 @@ and M9 straps of both nets interleaved across the whole bump period, because a
 bump row of one net alone would leave the other net's straps unfed. Current
 enters only at the bumps, at several points on every strap under each pad.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Period of each net
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10 um
+   * - M8
+     - horizontal
+     - 1.5 um
+     - 5 um
+   * - M9
+     - vertical
+     - 1.5 um
+     - 5 um
+
+Both periods divide the 50 um bump pitch, and each net's straps stand a
+quarter period to either side of a bump column or row, so a pad covers the
+same straps of its own net everywhere. VDD and VSS straps stand half a period
+apart. M8 and M9 carry nothing else, so their straps are as wide as the 1 um
+spacing of wide metal allows. M7 also carries the top's signals across the
+partitions, so its straps stay at half the density of M8 and M9.
+
 The limit is a static drop of 3% of 0.70 V (21 mV) at 1.25 times the power of
 the peak workload. The drop scales with the current, so at the measured power
 the budget is 3% / 1.25 = 2.4%. The drops of the two levels add, so the budget

@@ -62,10 +62,10 @@ signoff_step() {
 }
 
 # The cluster's bench, with its long compile, runs beside the other steps.
-step_background bench-cluster signoff_step signoff/cluster.toml --only lock,design,bench,mutants,coverage -j 7 \
+step_background bench-cluster signoff_step signoff/cluster.toml --only lock,design,bench,mutants,coverage -j 11 \
     --out build/checks/so_cluster
 step model make model-check
-step bench-partition signoff_step signoff/partition.toml --only lock,design,bench,mutants,coverage -j 6 \
+step bench-partition signoff_step signoff/partition.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out build/checks/so_partition
 step xcheck make xcheck
 step xcheck-bad make xcheck-bad

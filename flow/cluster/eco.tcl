@@ -97,7 +97,7 @@ for {set k 0} {$k <= 8} {incr k} {
   ::flow::say "scan_out\[$k\] driven by $name"
 }
 
-# Repair slew and hold against the extracted wires
+# Repair slew, setup and hold against the extracted wires
 # Cells that stand already are locked, so that only new and resized cells
 # move in legalization. The 10 ps hold margin covers the 6 ps by which flat
 # timing read the partition's boundary worse than its timing view (c06).
@@ -114,7 +114,11 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -verbose
+report_checks -path_delay max -group_path_count 5 -format end
+repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -setup_margin 0 -hold_margin 10 -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Free the resized cells too, since a wider cell must find room
 foreach inst $locked {
