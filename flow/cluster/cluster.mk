@@ -94,18 +94,17 @@ cluster-route: cluster-grt
 	    -- $(CLUSTER_ORFS) $(CLUSTER_CORNERS) PRE_DETAIL_ROUTE_TCL=flow/cluster/route_names.tcl \
 	       do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair on the routed database
-# Slew, hold, the scan outputs' buffers and the router's last markers, then
-# the changed nets are routed again, each step in a session of its own. It
-# starts from the router's database with fill (5_3_fillcell.odb) and writes
-# 5_route.odb, where the final stage starts.
+# Repair on the routed placement
+# Slew, setup, hold and the scan outputs' buffers, judged on a fresh global
+# route with the constraints read against the routed tree, and then the whole
+# design is routed again, each step in a session of its own. It starts from
+# the router's database with fill (5_3_fillcell.odb) and writes 5_route.odb,
+# where the final stage starts.
 cluster-eco: cluster-route
 	@$(CLUSTER_STAGE) eco $(CLUSTER_STAMPS)/eco \
-	    -in $(CLUSTER_STAMPS)/route $(CLUSTER_COMMON) flow/cluster/eco_extract.tcl flow/cluster/eco.tcl \
-	        flow/cluster/eco_route.tcl \
+	    -in $(CLUSTER_STAMPS)/route $(CLUSTER_COMMON) flow/cluster/eco.tcl flow/cluster/eco_route.tcl \
 	    -out $(CLUSTER_RESULTS)/5_route.odb \
-	    -- bash -c '$(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    -- bash -c '$(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	                $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route'
 
 cluster-final: cluster-eco

@@ -8,11 +8,9 @@ set block [ord::get_db_block]
 # Route every signal net again from its global route
 # Routing only the changed nets stopped with DRT-1231 (a pin without an
 # access point) on the scan enable of a status register that the repair did
-# not touch, because wires left in place took its access points. Clearing the
-# 51 nets around it moved the stop to the same pin in another copy, at
-# 40 minutes a round. So every signal wire, the clock's too, is removed, and
-# the router starts from the global routes that every net keeps in the
-# database, with the route stage's settings.
+# not touch, because wires left in place took its access points (c07). The
+# repair stage clears every signal wire, the clock's too, and the router
+# starts from the global routes with the route stage's settings.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
