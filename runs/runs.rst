@@ -120,3 +120,13 @@ dash means the stage did not produce the figure.
      - 445 after pass 1
      - 
      - ``c07_cluster_eco.rst``
+   * - c08
+     - cluster
+     - GDS with the repair in the chain, whole sign-off run (PASS)
+     - +43.1
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 4,914
+     - ``c08_grid_and_repair.rst``

@@ -20,10 +20,13 @@ the centre band, and the lanes fill the east half.
 
 The RTL is frozen at commit `f77a9d2` (run record `runs/rtl_freeze.rst`).
 The partition gives SIGNOFF PASS (p03, whole run repeated on the frozen RTL).
-The cluster is routed to GDS but is **not signed off**: its first whole run
-(c06) failed on the items listed under "What is open", and the ECO stage that
-repairs them is the next run. The figures below come from the commits named in
-`runs/` (the benches from `f77a9d2`), and each names its run.
+The cluster, rebuilt from synthesis with its denser top grid and with the
+repair stage in the chain to GDS (run c08, flow at commit `c0da823`), gives
+SIGNOFF PASS in a whole `signoff run signoff/cluster.toml`. The design is
+**not signed off**, because three of the project's own checks still fail:
+flat timing across the hierarchy (hold), the clock skew at the cluster's port
+registers and the partition's outline ratio (see "What is open"). The figures
+below come from the runs named beside them (the benches from `f77a9d2`).
 
 ## Targets and results
 
@@ -37,14 +40,17 @@ repairs them is the next run. The figures below come from the commits named in
 | Partition hold, extracted, FF | 0 | +6.3 ps | p03 |
 | Partition static IR drop at 1.25 x the workload | 0.4% a rail | 0.313% VDD, 0.256% VSS | p03 |
 | Partition power, workload window | | 25.3 mW, 13.6 mW of it the memories | p03 |
-| Cluster setup, extracted, SS, func | 0 | met at every corner (flow's final report +22.4 ps) | c06 |
-| Cluster hold, extracted, FF | 0 | -25.4 ps, 765 endpoints (open) | c06 |
-| Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 2.258% VDD, 2.049% VSS at 222 mW (open); copies within 0.3 mV | c06 |
-| SLVT share of cells | at most 32% | partition 0%, cluster 8.83% | p03, c06 (`make metrics-*`) |
+| Cluster setup, extracted, SS, func | 0 | +43.1 ps (+139.4 TT, +192.8 FF) | c08 |
+| Cluster hold, extracted, FF | 0 | +0.2 ps (+4.3 SS, +5.1 TT) | c08 |
+| Flat timing across the hierarchy, func | setup and hold 0 | SS setup +43.2 ps, hold -6.9 ps (7 endpoints); FF hold -13.4 ps (44 endpoints) (open) | c08 with p03 (`make flat-timing`) |
+| Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 1.458% VDD, 1.412% VSS at 223 mW; copies within 0.14 mV | c08 |
+| Cluster power, workload window | | 223.0 mW, 202.6 mW of it the eight partitions | c08 |
+| SLVT share of cells | at most 32% | partition 0%, cluster 7.80% of 31,486 | p03, c08 (`make metrics-*`) |
 | Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) |
 | Partition starting utilization | 53% | 52.5% | p01 (`make metrics-partition`) |
-| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | c06 |
-| Channels between partitions | at most 12 um | 11.976 and 11.964 um | c06 (`make metrics-cluster`) |
+| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | c08 |
+| Channels between partitions | at most 12 um | 11.976 and 11.964 um | c08 (`make metrics-cluster`) |
+| Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 18.5 ps, east 35.0 ps, north 34.2 ps (open) | c08 (`make metrics-cluster`) |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | Mutants, cluster | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
@@ -65,42 +71,37 @@ Closed:
 - the partition through routing and GDS, with its abstract and timing views,
   and a whole `signoff run signoff/partition.toml` that gives SIGNOFF PASS in
   both modes;
-- the cluster through routing and GDS (c06), with lvs, equiv, grid,
-  placement, clocks, sdc, constrained, exceptions, macros, rtl and bench
-  passing in its sign-off run;
+- the cluster through routing, repair and GDS (c08), with the top grid of
+  1.5 um M8 and M9 straps every 5 um a net, and a whole
+  `signoff run signoff/cluster.toml` that gives SIGNOFF PASS in both modes (29 checks passed);
+  its DRC found no class of marker beyond a stock block's;
+- the hand-off views (`make handoff` after c08: GDS, LEF, Liberty at three
+  corners, netlists, SPEF, SDC and IR maps of both levels, 26 files);
 - the project's own checks, each seen to fail on its bad input: the four-state
-  reset check, the scan shift simulation at both levels, flat timing across
-  the hierarchy with the per-copy stage count, the layout metrics and the IR
-  maps.
+  reset check, the scan shift simulation at both levels (the cluster's final
+  netlist of c08: nine chains of 4,380 to 4,404 flops, and 83), flat timing
+  across the hierarchy with the per-copy stage count, the layout metrics and
+  the IR maps.
 
 Open:
 
-- The cluster's sign-off run c06 failed on hold at TT and FF (-25.4 ps, 765
-  endpoints from the west stream inputs), slew (252 pins over 320 ps at SS),
-  the scan outputs' missing port buffers, gate-level simulation (assertions in
-  the partition's RTL before the first reset, since fixed) and the clk-pclk
-  crossings (since listed). The repair on the routed database
-  (`make cluster-eco`, run c07) fixes slew and hold and buffers the scan
-  outputs, but its detailed routing stops on a pin without an access point,
-  so it is not yet part of the chain to GDS.
-- The cluster's static IR drop is 2.258% on VDD and 2.049% on VSS against
-  2.0%, with the bumps on its edges counted (maps in `doc/images/`). Every
-  copy sees the same drop within 0.3 mV. The DRC deck on the cluster's whole
-  GDS had not finished when this was recorded.
-- The cluster's port registers are clocked 41.2 ps (east) and 37.8 ps (north)
-  from their mean after routing, against the 30 ps that the tree was built to
-  (`make metrics-cluster`, open in `signoff/pending`).
-- Flat timing across the hierarchy on the routed cluster of c06
-  (`make flat-timing`) passes setup at SS (+16.9 ps) and misses hold by
-  5.2 ps at SS (16 endpoints, from the partitions' result outputs to the
-  merger's stage beside them) and by 14.9 ps at FF (385 endpoints). Every copy
-  has the same 2 stages in and 2 out. The scan shift through the cluster's
-  final netlist passes on all nine chains (4,380 to 4,404 flops, and 83).
+- Flat timing across the hierarchy on c08 with p03 (`make flat-timing`)
+  passes setup at SS (+43.2 ps) and misses hold by 6.9 ps at SS (7 endpoints)
+  and by 13.4 ps at FF (44 endpoints, TNS -283.5 ps), the worst on the result
+  and status outputs of `u_part6` into the merger's stages beside it. The
+  cluster's own sign-off, which times the partitions by their views, reads
+  +0.2 ps there. Every copy has the same 2 stages in and 2 out.
+- The cluster's port registers are clocked up to 35.0 ps (east) and 34.2 ps
+  (north group) from their mean after routing, against the 30 ps that the
+  tree was built to (`make metrics-cluster`).
 - The partition's ratio is 1.57:1 against about 1.4:1. The bump pitch fixes
   the array at 150 x 100 um and the channels at 12 um or less, and the
   partition came out smaller than planned; `doc/specification.rst` derives it.
-- `make handoff` and `make signoff` as a whole have not been run from a clean
-  checkout.
+- `make signoff` has not been run whole from a clean checkout. The partition
+  of p03 and the cluster of c08 were each built by the same make targets from
+  committed files, and the cluster from synthesis.
+- CI takes about 25 minutes on this machine, most of it the cluster's
+  mutants, against an aim of 20.
 - Cluster mutant 92 survives: no functional input tells it apart
   (`runs/rtl_freeze.rst`).
 
@@ -120,7 +121,7 @@ else is fetched.
 | `make bench` | `signoff` lock, design and bench at both levels |
 | `make partition-gds partition-abstract` | the partition to GDS, and its LEF and Liberty views |
 | `make cluster-gds` | the cluster to GDS |
-| `make cluster-eco` | the repair on the routed cluster (open, run c07) |
+| `make cluster-eco` | the repair on the routed cluster, part of `make cluster-gds` |
 | `make check-floorplan`, `make cluster-check` | the floorplan and scan targets on a placed database |
 | `make xcheck`, `make scan-shift`, `make scan-shift-cluster` | the four-state reset check and the scan shift simulations |
 | `make flat-timing` | timing across the hierarchy at SS and FF in both modes, and the stage count of each copy |
