@@ -75,6 +75,8 @@ Closed:
   1.5 um M8 and M9 straps every 5 um a net, and a whole
   `signoff run signoff/cluster.toml` that gives SIGNOFF PASS in both modes (29 checks passed);
   its DRC found no class of marker beyond a stock block's;
+- the landing checks (`make test`, 14 steps), which pass on a fresh clone of
+  `aed9244` with an empty home folder in 12 minutes;
 - the hand-off views (`make handoff` after c08: GDS, LEF, Liberty at three
   corners, netlists, SPEF, SDC and IR maps of both levels, 26 files);
 - the project's own checks, each seen to fail on its bad input: the four-state
@@ -100,8 +102,6 @@ Open:
 - `make signoff` has not been run whole from a clean checkout. The partition
   of p03 and the cluster of c08 were each built by the same make targets from
   committed files, and the cluster from synthesis.
-- CI takes about 25 minutes on this machine, most of it the cluster's
-  mutants, against an aim of 20.
 - Cluster mutant 92 survives: no functional input tells it apart
   (`runs/rtl_freeze.rst`).
 
