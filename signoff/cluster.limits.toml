@@ -61,3 +61,9 @@ max = 20
 [[goal]]
 figure = "bench_macs_per_kcycle"
 min = 31000
+
+# Outline at RTL freeze: eight partitions at a 150 x 100 um pitch with the
+# top's strips, about 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 169000

@@ -32,3 +32,9 @@ max = 14
 [[goal]]
 figure = "bench_macs_per_kcycle"
 min = 3875
+
+# Outline at RTL freeze: the frozen netlist at the starting utilization,
+# within the channel limit of the 150 x 100 um pitch
+[[goal]]
+figure = "die_area_um2"
+max = 12150
