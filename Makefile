@@ -19,7 +19,7 @@ help:
 	@echo "make model-check      reference model self-test and case check"
 	@echo "make bench            signoff lock, design and bench at both levels"
 	@echo "make signoff          both levels from the sources to GDS, signoff and the own scripts (hours)"
-	@echo "make handoff          collect GDS, LEF, Liberty, netlist, SPEF, SDC and IR maps after make signoff"
+	@echo "make handoff          collect the hand-off views with a manifest (HANDOFF_RUN=name), after make signoff"
 
 # landing checks, as CI runs them
 test:

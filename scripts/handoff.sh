@@ -1,64 +1,137 @@
 #!/usr/bin/env bash
 # Hand-off views
-# Collects the views that chip integration takes into build/handoff, with a
-# checksum list. Every view must exist, so run make signoff first.
+# Usage: HANDOFF_RUN=NAME scripts/handoff.sh, after make signoff
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-partition_results=build/partition/results/asap7/spmv_partition/base
-cluster_results=build/cluster/results/asap7/spmv_cluster/base
-out=build/handoff
+if [ -z "${HANDOFF_RUN:-}" ]; then
+    echo "handoff: HANDOFF_RUN is not set; name the run that built the views (HANDOFF_RUN=c08 make handoff)"
+    exit 1
+fi
+
+out=${HANDOFF_OUT:-build/handoff}
+sources=()
+files=()
+declare -A listed
 
 copy() {
     local from=$1
-    local to=$2
+    local to=$out/$2
+    local hint=$3
     if [ ! -s "$from" ]; then
-        echo "handoff: $from is missing; run make signoff first"
+        echo "handoff: $from is missing; $hint"
         exit 1
     fi
     mkdir -p "$(dirname "$to")"
-    cp "$from" "$to"
-    echo "handoff: $to"
+    # The cluster views are written straight into build/handoff/cluster.
+    if [ "$(realpath "$from")" != "$(realpath -m "$to")" ]; then
+        cp "$from" "$to"
+    fi
+    sources+=("$from")
+    files+=("$2")
+    listed[$2]=1
+    echo "handoff: $2 from $from"
 }
 
-# Cluster
-copy $cluster_results/6_final.gds $out/cluster/spmv_cluster.gds
-for view in spmv_cluster.lef spmv_cluster.v spmv_cluster_slow.lib spmv_cluster_typical.lib spmv_cluster_fast.lib; do
-    [ -s $out/cluster/$view ] || { echo "handoff: $out/cluster/$view is missing; run make cluster-views"; exit 1; }
-    echo "handoff: $out/cluster/$view"
-done
+# Cluster layout, netlist and parasitics
+# Each HANDOFF_* folder can point at a frozen copy of the run instead.
+cluster_results=${HANDOFF_CLUSTER_RESULTS:-build/cluster/results/asap7/spmv_cluster/base}
+cluster_parasitics=${HANDOFF_CLUSTER_PARASITICS:-build/signoff/cluster/parasitics}
+copy $cluster_results/6_final.gds cluster/spmv_cluster.gds "run make signoff"
+# The netlist of the views session also lists every fill and tap cell, so the
+# flow's own netlist, which matches the SPEF, is handed off instead.
+copy $cluster_results/6_final.v cluster/spmv_cluster.v "run make signoff"
 for corner in SS TT FF; do
-    copy build/signoff/cluster/parasitics/$corner.spef $out/cluster/spmv_cluster_$corner.spef
-done
-for mode in func shift; do
-    copy constraints/cluster.$mode.sdc $out/cluster/spmv_cluster.$mode.sdc
+    copy $cluster_parasitics/$corner.spef cluster/spmv_cluster_$corner.spef "run make signoff"
 done
 
-# Partition
-copy $partition_results/6_final.gds $out/partition/spmv_partition.gds
-copy $partition_results/6_final.v $out/partition/spmv_partition.v
-copy build/partition/abstract/spmv_partition.lef $out/partition/spmv_partition.lef
+# Cluster abstract and timing views
+cluster_views=${HANDOFF_CLUSTER_VIEWS:-build/handoff/cluster}
+copy $cluster_views/spmv_cluster.lef cluster/spmv_cluster.lef "run make cluster-views"
 for corner in slow typical fast; do
-    copy build/partition/abstract/spmv_partition_$corner.lib $out/partition/spmv_partition_$corner.lib
+    copy $cluster_views/spmv_cluster_$corner.lib cluster/spmv_cluster_$corner.lib "run make cluster-views"
 done
-for corner in SS TT FF; do
-    copy build/signoff/partition/parasitics/$corner.spef $out/partition/spmv_partition_$corner.spef
-done
+
+# Cluster constraints
 for mode in func shift; do
-    copy constraints/partition.$mode.sdc $out/partition/spmv_partition.$mode.sdc
+    copy constraints/cluster.$mode.sdc cluster/spmv_cluster.$mode.sdc "the checkout is incomplete"
+done
+
+# Partition layout, netlist and parasitics
+partition_results=${HANDOFF_PARTITION_RESULTS:-build/partition/results/asap7/spmv_partition/base}
+partition_parasitics=${HANDOFF_PARTITION_PARASITICS:-build/signoff/partition/parasitics}
+copy $partition_results/6_final.gds partition/spmv_partition.gds "run make signoff"
+copy $partition_results/6_final.v partition/spmv_partition.v "run make signoff"
+for corner in SS TT FF; do
+    copy $partition_parasitics/$corner.spef partition/spmv_partition_$corner.spef "run make signoff"
+done
+
+# Partition abstract and timing views
+partition_abstract=${HANDOFF_PARTITION_ABSTRACT:-build/partition/abstract}
+copy $partition_abstract/spmv_partition.lef partition/spmv_partition.lef "run make partition-abstract"
+for corner in slow typical fast; do
+    copy $partition_abstract/spmv_partition_$corner.lib partition/spmv_partition_$corner.lib \
+        "run make partition-abstract"
+done
+
+# Partition constraints
+for mode in func shift; do
+    copy constraints/partition.$mode.sdc partition/spmv_partition.$mode.sdc "the checkout is incomplete"
 done
 
 # IR maps at the peak workload
+ir_maps=${HANDOFF_IR_MAPS:-build/metrics}
 for level in partition cluster; do
-    found=0
-    for map in build/metrics/spmv_${level}_*_ir.png; do
-        [ -s "$map" ] || continue
-        copy "$map" $out/ir/$level/$(basename "$map")
-        found=1
+    for net in VDD VSS; do
+        copy $ir_maps/spmv_${level}_${net}_ir.png ir/$level/spmv_${level}_${net}_ir.png "run make ir-maps-$level"
     done
-    [ $found -eq 1 ] || { echo "handoff: no IR map of the $level; run make ir-maps-$level"; exit 1; }
 done
 
-# Checksums
-(cd $out && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS)
-echo "handoff: $(wc -l < $out/SHA256SUMS) files in $out, listed in $out/SHA256SUMS"
+# Remove files of an earlier hand-off
+# SHA256SUMS was the checksum list before the manifest took its place.
+while IFS= read -r file; do
+    name=${file#"$out"/}
+    if [ "$name" != MANIFEST ] && [ -z "${listed[$name]:-}" ]; then
+        rm "$file"
+        echo "handoff: removed $name, which is no view of this hand-off"
+    fi
+done < <(find "$out" -type f | sort)
+
+# Record the commit and the state of the tree
+# Collection runs after the views are built, so a tree that changed since then
+# shows up here as modified.
+commit=$(git rev-parse HEAD)
+changed=$(GIT_OPTIONAL_LOCKS=0 git diff --name-only HEAD -- | wc -l)
+untracked=$(git ls-files --others --exclude-standard | wc -l)
+if [ "$changed" -eq 0 ] && [ "$untracked" -eq 0 ]; then
+    tree=clean
+else
+    tree=modified
+fi
+
+# Write the manifest
+manifest=$out/MANIFEST
+{
+    echo "# Generated by scripts/handoff.sh; do not edit."
+    echo "# Run $HANDOFF_RUN, commit $commit, tree $tree ($changed changed and $untracked untracked files)."
+    echo "# Check the files with: awk '!/^#/ {print \$3 \"  \" \$1}' MANIFEST | sha256sum -c"
+    printf '#%s\t%s\t%s\t%s\t%s\t%s\t%s\n' path bytes sha256 run commit tree source
+    for index in "${!files[@]}"; do
+        file=${files[$index]}
+        size=$(stat -c %s "$out/$file")
+        sum=$(sha256sum "$out/$file" | cut -d ' ' -f 1)
+        printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' "$file" "$size" "$sum" "$HANDOFF_RUN" "$commit" "$tree" \
+            "${sources[$index]}"
+    done
+} > "$manifest.new"
+mv "$manifest.new" "$manifest"
+echo "handoff: ${#files[@]} files of run $HANDOFF_RUN, commit ${commit:0:12} ($tree tree), listed in $manifest"
+
+# Load every LEF and Liberty view once
+views=()
+for file in "${files[@]}"; do
+    case $file in
+        *.lef | *.lib) views+=("$out/$file") ;;
+    esac
+done
+scripts/handoff/load_check.sh "${views[@]}"

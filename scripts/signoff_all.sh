@@ -47,7 +47,7 @@ step ir-maps-partition make ir-maps-partition
 
 # Cluster
 step cluster-sources make cluster-sources
-step cluster-layout make cluster-gds cluster-views
+step cluster-layout make cluster-gds cluster-views cluster-picture
 step cluster-signoff signoff_whole signoff/cluster.toml
 step scan-shift-cluster make scan-shift-cluster SCAN_NETLIST=$partition_results/6_final.v \
     SCAN_CLUSTER_NETLIST=$cluster_results/6_final.v

@@ -14,7 +14,8 @@ CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
 .PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
         cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-bumps cluster-sources \
-        cluster-check cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad
+        cluster-check cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad \
+        cluster-picture
 
 # Partition ports
 # Only the module header is read, so the partition RTL need not elaborate.
@@ -192,3 +193,10 @@ check-floorplan-bad: partition-global-place $(CHECK_PARTITION_VARS)
 cluster-clean:
 	rm -rf $(CLUSTER_WORK)/results $(CLUSTER_WORK)/logs $(CLUSTER_WORK)/objects $(CLUSTER_WORK)/reports \
 	  $(CLUSTER_WORK)/partition $(CLUSTER_WORK)/bumps $(CLUSTER_STAMPS)
+
+# Layout picture
+# The kit's memory has no layout, so its outline comes from its LEF.
+cluster-picture: cluster-gds
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/cluster/picture.py \
+	    -rd gds=$(CLUSTER_RESULTS)/6_final.gds -rd png=doc/images/cluster_layout.png \
+	    -rd memory_lef=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
