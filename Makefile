@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 -include flow/cluster/cluster.mk
 include scripts/verification.mk
 -include scripts/flat_timing/flat_timing.mk
+-include scripts/bist_netlist/bist_netlist.mk
 -include scripts/metrics/metrics.mk
 -include scripts/ir_maps/ir_maps.mk
 

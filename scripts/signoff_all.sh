@@ -51,6 +51,10 @@ step cluster-layout make cluster-gds cluster-views cluster-picture
 step cluster-signoff signoff_whole signoff/cluster.toml
 step scan-shift-cluster make scan-shift-cluster SCAN_NETLIST=$partition_results/6_final.v \
     SCAN_CLUSTER_NETLIST=$cluster_results/6_final.v
+step bist-netlist make bist-netlist BIST_PARTITION_NETLIST=$partition_results/6_final.v \
+    BIST_CLUSTER_NETLIST=$cluster_results/6_final.v
+step bist-netlist-bad make bist-netlist-bad BIST_PARTITION_NETLIST=$partition_results/6_final.v \
+    BIST_CLUSTER_NETLIST=$cluster_results/6_final.v
 step flat-timing make flat-timing
 step metrics-cluster make metrics-cluster
 step ir-maps-cluster make ir-maps-cluster
