@@ -184,6 +184,20 @@ Changes made during design
        each copy's column in the north strip, and responses, status and fail
        bits take a third stage back. Streams are unchanged.
      - cluster bench (all runs), run c06
+   * - D3
+     - Flat timing of run c08 with p03 missed hold by 13.4 ps at FF on
+       ``u_part6/res_data[47]`` into the result stage beside it, where the
+       cluster's sign-off through the partition's fast view read +2.8 ps. The
+       view holds one clock to output for each arc, from the late analysis
+       (188.8 ps against an early 177.0 ps inside the partition), and flat
+       timing reads the copy's own clock path 4.9 ps earlier than the partition
+       alone. Across the 768 result and register-read bits the view read 6.5%
+       to 10.2% of the arc later than flat timing.
+     - medium
+     - A boundary hold budget: the cluster's repair derates the partitions'
+       arcs to 0.83 early, 12% beyond the OCV, while sign-off keeps 5%
+       (specification, Boundary hold budget).
+     - ``make flat-timing``, run c09
 
 Review of the changed plan
 --------------------------

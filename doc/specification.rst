@@ -515,3 +515,53 @@ the wire to the pin. The top keeps the register beside each partition within
 The FP32 add loop is the tightest logic path. Placed timing at SS, with scan,
 clock gates, OCV and uncertainty, must come within 5% of the period (56 ps)
 before the floorplan is trusted.
+
+Boundary hold budget
+~~~~~~~~~~~~~~~~~~~~
+
+The top is repaired and signed off with the partition's timing views, and each
+view carries exactly one delay for every arc. ``write_timing_model`` takes it
+from the late analysis, in which every cell pin has the larger capacitance of
+its Liberty range, so the view's early clock to output is later than the
+netlist's. For ``res_data[47]`` at FF, with 2.3 fF on the pin, the partition
+alone reads 177.0 ps through its early path and 187.3 ps through its late one,
+and the view holds 188.8 ps. Flat timing also reads the clock path inside a
+copy a few ps earlier than the partition alone (168.1 ps with OCV alone,
+163.2 ps in the cluster), so the two errors add.
+
+Hold on the top's registers behind the partition outputs was read both ways on
+the routed cluster of run c08 with the partition of run p03, at each corner
+with that corner's view and parasitics. The 768 endpoints are the registers
+that a ``res_data`` or ``cfg_rdata`` bit reaches through buffers alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Endpoints
+     - View less flat slack
+     - As a share of the view's arc
+     - Worst flat slack
+     - Worst slack through the view
+   * - FF
+     - 768
+     - 13.7 to 22.2 ps
+     - 6.5% to 9.4%
+     - -13.4 ps
+     - +2.1 ps
+   * - SS
+     - 768
+     - 23.7 to 41.2 ps
+     - 6.6% to 10.2%
+     - -6.9 ps
+     - +23.2 ps
+
+The gap scales with the arc, so the budget is a derate. The cluster's repair
+stage reads the partitions' arcs with an early derate of 0.83, 12% below the
+5% OCV and 1.8% above the largest share measured, and keeps its 10 ps hold
+margin for the difference between global-route and extracted wires. Sign-off
+and flat timing keep the plain 5%. The budget touches only paths that start at
+a partition output, so the rest of the design is repaired as before. At FF it
+puts 147 of these endpoints below the 10 ps margin, with 1,734 ps of delay to
+add between them. Setup on these paths is not at risk, because each result and
+status bit goes only to the register beside its partition.

@@ -74,7 +74,7 @@ cluster-place: cluster-floorplan
 cluster-cts: cluster-place
 	@$(CLUSTER_STAGE) clock-tree $(CLUSTER_STAMPS)/cts \
 	    -in $(CLUSTER_STAMPS)/place $(CLUSTER_COMMON) flow/cluster/clock.tcl \
-	        flow/cluster/clock_repair.tcl \
+	        flow/cluster/clock_balance.tcl flow/cluster/clock_repair.tcl \
 	    -out $(CLUSTER_RESULTS)/4_cts.odb \
 	    -- $(CLUSTER_ORFS) do-cts
 
@@ -96,16 +96,19 @@ cluster-route: cluster-grt
 	       do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair on the routed placement
-# Slew, setup, hold and the scan outputs' buffers, judged on a fresh global
-# route with the constraints read against the routed tree, and then the whole
-# design is routed again, each step in a session of its own. It starts from
-# the router's database with fill (5_3_fillcell.odb) and writes 5_route.odb,
-# where the final stage starts.
+# The clock taps are trimmed on the router's extracted wires at the slow
+# corner, then slew, setup, hold and the scan outputs' buffers are judged on
+# a fresh global route with the constraints read against the routed tree,
+# and then the whole design is routed again, each step in a session of its
+# own. It starts from the router's database with fill (5_3_fillcell.odb) and
+# writes 5_route.odb, where the final stage starts.
 cluster-eco: cluster-route
 	@$(CLUSTER_STAGE) eco $(CLUSTER_STAMPS)/eco \
-	    -in $(CLUSTER_STAMPS)/route $(CLUSTER_COMMON) flow/cluster/eco.tcl flow/cluster/eco_route.tcl \
+	    -in $(CLUSTER_STAMPS)/route $(CLUSTER_COMMON) flow/cluster/clock_balance.tcl flow/cluster/clock_trim.tcl \
+	        flow/cluster/eco.tcl flow/cluster/eco_route.tcl \
 	    -out $(CLUSTER_RESULTS)/5_route.odb \
-	    -- bash -c '$(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    -- bash -c '$(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim && \
+	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	                $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route'
 
 cluster-final: cluster-eco

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/5_3_trimmed.odb
 set block [ord::get_db_block]
 
 # Note every instance as routed
@@ -40,6 +40,20 @@ set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
+
+# Take the boundary hold budget
+# A partition's timing view carries one delay for each arc, from the late
+# analysis, so its clock to output reads up to 10.2% of the arc later than the
+# flat netlist's early one (doc/specification.rst, Boundary hold budget).
+# Repair therefore derates the partitions' arcs by 12% more than the 5% OCV,
+# and only here, since sign-off keeps the plain derate.
+set boundary_derate 0.83
+set partitions [get_cells -filter "ref_name == $::cluster::partition_cell" *]
+if {[llength $partitions] != $::cluster::columns * $::cluster::rows} {
+  ::flow::fail "found [llength $partitions] partitions for the boundary hold budget"
+}
+set_timing_derate -early -cell_delay $boundary_derate $partitions
+::flow::say "partition arcs derated to $boundary_derate early"
 
 # Drive each scan output from a buffer of its own
 # A chain's last flop also feeds its own logic, so the port met that logic
@@ -80,8 +94,9 @@ report_check_types -max_slew -max_capacitance -violators
 # Cells that stand already are locked, so that only new and resized cells
 # move in legalization. The slew margin covers the long wires to the port
 # stages, which the extracted wires put 50 pins over the limit after the route
-# stage's repair at 20% (c08). The 10 ps hold margin covers the 6 ps by which
-# flat timing read the partition's boundary worse than its timing view (c06).
+# stage's repair at 20% (c08). The 10 ps hold margin covers the gap between
+# repair's global-route wires and the extracted ones, up to 8 ps at the
+# partitions' outputs in c08.
 proc ::cluster::legalize {before} {
   set block [ord::get_db_block]
   set locked {}
