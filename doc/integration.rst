@@ -2,9 +2,394 @@ Integrating the Iloilo-SPMV cluster
 ===================================
 
 The accelerator places sixteen Iloilo-SPMV clusters, one for each HBM channel
-group. This guide tells you what the cluster needs from the chip around it. The
-ports and registers are specified in ``doc/interface.rst``, and the design in
+group. A cluster (``spmv_cluster``) is a hard macro of 650 x 260 um that holds
+eight copies of the partition ``spmv_partition`` in four columns and two rows,
+with the stream distributor, the result merger, the APB register block and the
+memory test controller in the strips around them. Band and vector streams enter
+on the west edge, results leave on the east edge, and the APB port, clocks,
+resets and test pins are on the north edge. The ports and registers are
+specified in ``doc/interface.rst``, and the design in
 ``doc/specification.rst``.
+
+Every figure below names the run that gave it. Runs c08 (cluster) and p03
+(partition) are the layouts that pass their sign-off runs, and ``runs/`` holds
+their records.
+Figures that rest on the memories' typical-only view or on the assumed memory
+power of 1.5 mW a macro are estimates.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - band and vector streams
+     - west
+     - ``band_valid``, ``band_data``, ``vec_valid``, ``vec_data``, ``rst_n``
+       in, ``band_credit``, ``vec_credit`` out
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - results
+     - east
+     - ``res_valid``, ``res_data``
+     - ``clk``
+     - 
+     - 555 ps
+   * - APB3
+     - north
+     - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``presetn``
+       in, ``prdata``, ``pready``, ``pslverr`` out
+     - ``pclk``
+     - 4.0 ns
+     - 4.0 ns
+   * - scan chains 0 to 7, ``func`` mode
+     - north
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - scan chain 8, ``func`` mode
+     - north
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 4.0 ns
+     - 4.0 ns
+   * - every port, ``shift`` mode
+     - 
+     - 
+     - ``clk`` at 100 MHz
+     - 4.0 ns
+     - 4.0 ns
+
+The budgets are the specification's limits and count from the mean clock
+arrival at the cluster's port registers. Every input is timed with a
+``BUFx2_ASAP7_75t_R`` driving it and every output with a 5 fF load, so the
+chip must drive each input at least as strongly and load each output with no
+more. ``pclk`` (100 MHz) is asynchronous to ``clk`` (900 MHz). The only
+crossings are inside the APB block and are bounded there, so you need no
+exception between the two clocks outside the cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pin placement
+   * - west
+     - ``band_*`` and ``vec_*`` of every partition, partitions 0 to 3 toward
+       the north and 4 to 7 toward the south
+   * - east
+     - ``res_valid`` and ``res_data``
+   * - north
+     - APB, ``clk``, ``pclk``, both resets, ``test_mode``, ``scan_en``,
+       ``scan_in`` and ``scan_out``, with ``clk`` at the middle of the edge
+
+Latency, senders and the consumer
+---------------------------------
+
+Port to port, the last beat of a row group leaves the east edge exactly 17
+cycles after the group's last band word was on ``band_valid`` at the west edge.
+The figure is the same for every group and every one of the eight copies (run
+c08, ``+test=workload``, smallest and largest latency both 17 cycles), against
+the bound of 20. The vector unit downstream can therefore schedule each result
+slot on a fixed latency. The cluster adds two register stages to each
+direction of every stream, the same for every copy, and the partition adds 13.
+
+The fixed latency holds when the senders keep to the following rules:
+
+* A band sender answers each credit exactly two cycles after it is on
+  ``band_credit`` at the cluster port. An earlier word waits in the partition
+  and adds the difference to its group's latency. A later word holds that
+  partition's schedule for a rotation of four cycles.
+* A vector sender sends a job's words only after the job's ``START`` write has
+  completed, against vector credits.
+* The result consumer takes every beat, because the east stream has no
+  backpressure.
+
+Clock at the ports
+------------------
+
+``clk`` enters at the middle of the north edge. The cluster's timing views
+carry the insertion delay to the port registers, and the port budgets count
+from its mean. ``make metrics-cluster`` on the routed
+cluster of run c08 gives the late arrival at the slow corner, with the
+derates of the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers
+     - Clock
+     - Registers
+     - Insertion delay
+     - Mean
+     - Farthest from the mean of all port registers
+   * - west streams
+     - ``clk``
+     - 1,056
+     - 508.1 to 539.2 ps
+     - 521.6 ps
+     - 18.5 ps
+   * - east results
+     - ``clk``
+     - 520
+     - 485.7 to 544.6 ps
+     - 511.1 ps
+     - 35.0 ps
+   * - north edge
+     - ``clk``
+     - 433
+     - 486.6 to 548.2 ps
+     - 530.4 ps
+     - 34.2 ps
+   * - north edge, APB
+     - ``pclk``
+     - 83
+     - 89.4 to 94.1 ps
+     - 91.8 ps
+     - 2.4 ps
+
+The mean of all ``clk`` port registers is 520.7 ps in this count. The clock
+check of the c08 sign-off run reads the mean arrival at the port registers as
+487.8 ps at SS, 356.3 ps at TT and 282.3 ps at FF for ``clk``, and 83.9, 60.7
+and 48.2 ps for ``pclk``, with the farthest ``clk`` port register 34.8 ps from
+the mean at SS. Use these figures to balance the chip's clock to the senders'
+and the consumer's registers against the cluster's.
+
+Resets and the first access
+---------------------------
+
+``rst_n`` and ``presetn`` are synchronous and active low, and each can be
+asserted alone for any number of cycles of its own clock.
+
+``rst_n`` alone
+  clears every ``clk`` register. Jobs, job sets, credits, the memory test and
+  words and results in flight are lost. The port registers clear at the first
+  rising edge of ``clk`` with ``rst_n`` low, and the cluster takes no word and
+  drives no credit or result until two cycles after ``rst_n`` rises. Reset the
+  band and vector senders together with ``rst_n``, because the credits that the
+  cluster has given are gone. After the reset the partitions return their
+  1,024 vector credits each, one a cycle. An APB access to a ``clk`` register
+  that is pending when ``rst_n`` falls ends with ``pslverr``, and accesses to
+  ``clk`` registers are refused for up to 64 ``clk`` cycles plus three ``pclk``
+  cycles (about 100 ns) after ``rst_n`` rises. ``ID`` is always readable.
+
+``presetn`` alone
+  clears the ``pclk`` side of the APB block. Jobs and streams run on. An access
+  in flight takes effect at most once, and whether it took effect is free. The
+  first access after ``presetn`` rises waits with ``pready`` low until the
+  crossing is idle.
+
+After both resets, or after ``rst_n`` alone, bring the cluster up in this
+order:
+
+#. Release ``presetn`` and ``rst_n``, in either order.
+#. Read ``CLUSTER_STATUS`` until bits 7:0 are all 1, and repeat a read that
+   ends with ``pslverr`` in the first 100 ns after ``rst_n`` rises. The bits
+   rise once every partition has returned its vector credits, about 1,024
+   ``clk`` cycles after the reset.
+#. Run the memory test, if required (below).
+#. Write each partition's ``NEXT_GROUPS`` and offsets and then its ``START``.
+#. Send each job's vector words once its ``START`` has completed, and answer
+   the band credits.
+
+Memory test
+-----------
+
+The memory test runs March C- on all 72 memories at once over APB. Its run on
+the final netlist passes in sign-off (run c08, ``+test=bist``).
+
+#. Check that every partition is idle: ``CLUSTER_STATUS`` bits 7:0 all 1.
+#. Write 1 to bit 0 of ``BIST_START``. The write ends with ``pslverr``, and
+   changes nothing, when a partition is not idle or a test already runs.
+#. Poll ``CLUSTER_STATUS`` until bit 9 (done) is 1. Bit 8 is 1 while the test
+   runs.
+#. Read bit 10 (failed). When it is 1, ``BIST_FAIL0`` to ``BIST_FAIL2`` give
+   the failed memories. Memory ``m`` is memory ``m mod 9`` of partition
+   ``m div 9``, where memory 0 is the staging memory and memory ``1+b`` is
+   window bank ``b``.
+
+While the test runs, every partition refuses ``START`` with ``pslverr`` and
+discards vector words, setting ``STATUS.VEC_ERROR``. The test overwrites the
+memories, which hold no live data when every partition is idle.
+
+Power
+-----
+
+The cluster draws 223.0 mW at the peak workload (run c08, sign-off power of
+the final netlist at TT, ``clk`` at 1.111 ns, counted over the steady window of
+``+test=workload`` from 20,643 to 49,335 ns). The workload is a 27-diagonal band
+with random data, with every partition streaming and refill active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Run
+   * - eight partitions, 25.33 mW each
+     - 202.7 mW
+     - p03
+   * - of which the memories, 13.57 mW in each partition (estimate)
+     - 108.5 mW
+     - p03
+   * - top's own cells (clock tree 5.6 mW)
+     - 20.4 mW
+     - c08
+   * - cluster
+     - 223.0 mW
+     - c08
+
+The memory power is the specification's assumed 1.5 mW a macro, because the
+kit's view of the memory has only placeholder power tables, so the partition
+and cluster figures are estimates. Activity comes from a run without cell delays, so
+glitch power is left out. The grid is sized for 1.25 times this power,
+278.8 mW.
+
+Layers and supply
+-----------------
+
+The cluster's signals use M1 to M7, and M8 and M9 carry only the supply. Inside
+the partitions signals and supply stay on M1 to M6, so at the top only M7
+crosses a partition. The cluster's LEF blocks every layer up to M7 and has its
+supply pins on M9. Keep chip-level signals above the cluster off M8 and M9
+inside its outline.
+
+The top grid has M7 straps of 0.544 um every 10 um a net, and M8 and M9 straps
+of 1.5 um every 5 um a net, with the two nets interleaved. Current enters only
+at the bumps. The static drop at the workload's power is 1.458% on VDD and
+1.412% on VSS in the top (run c08) and 0.313% and 0.256% inside a partition
+(run p03), 1.77% in all against 3% / 1.25 = 2.4%.
+
+Bump plan
+---------
+
+Supply enters only from the chip's bump array, and the IR figure of run c08
+assumes the following array over the cluster. Positions are from the cluster's
+origin, its lower left corner, with the cluster placed R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - pitch
+     - 50 um in x and in y
+   * - columns
+     - x = 0, 50, ... 650 um (14 columns)
+   * - first VDD bump
+     - (0, 55) um
+   * - VDD rows
+     - y = 55, 155 and 255 um
+   * - VSS rows
+     - y = 5, 105 and 205 um
+   * - alternation
+     - by row: each row of bumps is one net, and VDD and VSS rows alternate,
+       so each net repeats every 50 um along a row and every 100 um across rows
+   * - pad
+     - 16 x 16 um, centred on the bump
+   * - feed points
+     - three M9 straps of the bump's net under each pad, each fed at three
+       points 5.33 um apart, nine for each pad and fewer where the pad
+       crosses the outline
+   * - bumps over the outline
+     - 84, 42 of each net, with 312 feed points for each net
+
+The bumps on the cluster's edges (the columns at x = 0 and 650 um and the rows
+at y = 5 and 255 um) also feed the neighbouring clusters. The IR figure
+counts each of them as feeding only the straps under the part of its pad that
+lies inside the outline, so the chip's array must continue across the
+cluster's edges without a gap. Each partition stands under six bumps: VDD at
+19 um and VSS at 69 um above its lower edge, at 19, 69 and 119 um from its left
+edge. All eight copies therefore see the same bumps and the same drop, within
+0.13 mV (run c08).
+
+``flow/cluster/bumps.tcl`` (``make cluster-sources``) derives the array from the
+floorplan and writes ``signoff/cluster_sources.toml`` and a bump map. It fails
+when two copies see different bumps.
+
+The cluster is 260 um tall, which is not a multiple of the 100 um period
+across rows. Place every cluster with its origin at a multiple of 50 um in x
+and of 100 um in y, for example at a vertical pitch of 300 um, so that each
+one sees the same bumps as the signed-off cluster. A cluster stacked directly
+above another at 260 um would sit 60 um off the bump rows. Mirroring about the
+y axis keeps the plan, because the columns are symmetric about the cluster's
+middle. A cluster mirrored about the x axis sees VDD and VSS swapped unless
+its origin is moved to 50 mod 100 um in y.
+
+The drop was also computed with the bump array moved. Runs c08-swap and
+c08-half are sign-off's IR check alone (``signoff run --only ir``) on the
+c08 database at the same power, with the feed points drawn again under each
+pad of the moved array in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump array
+     - VDD
+     - VSS
+     - Worst copy, VDD and VSS
+     - Run
+   * - as planned
+     - 1.458% (10.20 mV)
+     - 1.412% (9.88 mV)
+     - u_part0, 1.458% and 1.412%
+     - c08
+   * - moved 50 um in y (VDD and VSS swapped)
+     - 1.511% (10.58 mV)
+     - 1.464% (10.25 mV)
+     - u_part1, 1.511%, and u_part0, 1.464%
+     - c08-swap
+   * - moved 25 um in x (half a pitch)
+     - 1.744% (12.21 mV)
+     - 1.717% (12.02 mV)
+     - u_part0, 1.744%, and u_part2, 1.717%
+     - c08-half
+
+Every copy stays within 0.03% of the worst copy in each case. A cluster that
+sits half a pitch off the columns would still meet the top's share of 2.0%,
+with 0.26% to spare on VDD, but it is not the cluster that was signed off. The
+drop at other phases along a row is tabulated under Floorplan in
+``doc/specification.rst``.
+
+Open items
+----------
+
+The cluster passes its sign-off run (c08), and the partition its own (p03).
+The design is not signed off, because the project's own checks below still
+fail. Each stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Run
+   * - partition outline ratio (``make metrics-partition``)
+     - 1.568:1 (138.024 x 88.020 um) against about 1.4:1. The bump period fixes
+       the pitch at 150 x 100 um and the channels may be at most 12 um wide,
+       which leaves an outline of 138 to 143 by 88 to 96 um, and the cells fill
+       53% only at its short end. The trade is tabulated under Floorplan in
+       ``doc/specification.rst``.
+     - p01, the same outline in p03
+   * - clock at the cluster's port registers (``make metrics-cluster``)
+     - east registers up to 35.0 ps and the north group up to 34.2 ps from the
+       mean of all port registers, against the 30 ps that the clock trunk was
+       balanced to. Sign-off's own bound (5% of the period, 55.6 ps) is met.
+     - c08
+   * - hold across the hierarchy (``make flat-timing``)
+     - -6.9 ps at SS (7 endpoints, TNS -17.0 ps) and -13.4 ps at FF
+       (44 endpoints, TNS -283.5 ps), on the result and status outputs of the
+       partitions into the merger's stages beside them. Through the partition's
+       timing views sign-off reads no hold miss (worst +0.2 ps), and setup
+       passes flat at SS (+43.2 ps).
+     - c08 with p03
 
 Views
 -----
@@ -45,90 +430,12 @@ The cluster's timing views leave out paths inside the partitions. For timing
 across the hierarchy, link ``spmv_partition.v`` into every copy and read its
 SPEF once per copy, as ``make flat-timing`` does.
 
-Placement and supply bumps
---------------------------
-
-The cluster is 650 x 260 um. Supply enters only from the 50 um bump
-array, with rows of VDD and VSS bumps alternating. Bump columns lie at
-``x = 0 mod 50 um`` and VDD rows at ``y = 55 mod 100 um`` from the cluster's
-origin, with VSS rows 50 um above each VDD row. The IR figure was computed with
-the bumps in exactly this phase. The bumps on the cluster's edges (the columns
-at x = 0 and 650 um, and the rows at y = 5 and 255 um) are shared with the
-neighbouring clusters, and the IR figure counts them as feeding the straps
-under the part of their pads inside the outline, so the chip's bump array must
-continue across the cluster's edges without a gap.
-
-The cluster is 260 um tall, which is not a multiple of the 100 um bump period
-across rows. Place every cluster with its origin at a multiple of 50 um in x
-and of 100 um in y, so that each one sees the same bumps as the signed-off
-cluster. A cluster stacked directly above another at a pitch of 260 um would
-sit 60 um off the bump rows, and its IR drop would no longer be the one signed
-off.
-
-The top grid has straps of both nets on M8 and M9 across the whole bump period,
-and the cluster's signals stay on M1 to M7. Keep chip-level signals above the
-cluster off M8 and M9 inside its outline.
-
-Pins
+Test
 ----
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-   * - west
-     - ``band_*`` and ``vec_*`` of every partition, partitions 0 to 3 toward
-       the north and 4 to 7 toward the south
-   * - east
-     - ``res_valid`` and ``res_data``
-   * - north
-     - APB, ``clk``, ``pclk``, both resets, ``test_mode``, ``scan_en``,
-       ``scan_in`` and ``scan_out``, with ``clk`` at the middle of the edge
-
-Timing
-------
-
-The cluster's port budgets are those of the specification's limits.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Input delay
-     - Output delay
-   * - west streams and ``rst_n``
-     - 500 ps
-     - 500 ps
-   * - ``res_valid``, ``res_data``
-     - 
-     - 555 ps
-   * - APB and ``presetn``
-     - 4.0 ns of ``pclk``
-     - 4.0 ns of ``pclk``
-   * - every port in ``shift``
-     - 4.0 ns
-     - 4.0 ns
-
-Budgets count from the mean clock arrival at the port registers. ``pclk`` is
-asynchronous to ``clk``. The only crossings are inside the APB block and are
-bounded there, so you need no exception between the two clocks outside the
-cluster.
-
-Senders and the consumer
-------------------------
-
-A band sender must answer each credit exactly two cycles after it sees it at the
-cluster port to keep the fixed latency of 17 cycles port to port. A vector
-sender may send a job's words only after the job's ``START`` write has
-completed. The result consumer has no backpressure and must take every beat.
-Both senders must be reset together with ``rst_n``, because a reset clears the
-credits that the cluster has given.
-
-Reset and test
---------------
-
-``rst_n`` and ``presetn`` are synchronous and active low. Hold ``test_mode`` and
-``scan_en`` at 0 in functional operation. In ``shift`` mode both are 1, ``clk``
-runs at 100 MHz and the chains shift from ``scan_in`` to ``scan_out``. Chains 0
-to 7 are in the ``clk`` domain and chain 8 in the ``pclk`` domain.
+Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. In ``shift``
+mode both are 1, ``clk`` runs at 100 MHz and the chains shift from ``scan_in``
+to ``scan_out``. Chains 0 to 7 are in the ``clk`` domain and run through chain
+``k`` of every partition in turn and then the top's own flip-flops. Chain 8 is
+in the ``pclk`` domain. The scan shift simulation of the c08 netlist passes on
+all nine chains (4,380 to 4,404 flip-flops, and 83).

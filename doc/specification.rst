@@ -392,6 +392,102 @@ A ratio nearer 1.4:1 would need a
 taller partition, at a lower utilization, or a narrower one, which opens the
 column channels beyond 12 um.
 
+The table shows the trade. Utilization counts the cells, each flip-flop as its
+scan twin, and the nine macros, 6,244 um2 at the floorplan of run p03, over a
+core that stands 0.54 um inside the outline. The drop is the top grid's worst
+static drop at a copy's supply pins, at the workload's power of run c08. Only
+the first row was built, and the other figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Ratio
+     - Pitch
+     - Channels, columns and rows
+     - Utilization
+     - Drop at the copies, VDD and VSS
+   * - 138.0 x 88.0 um
+     - 1.57:1
+     - 150 x 100 um
+     - 12.0 and 12.0 um
+     - 52.5% (p03)
+     - 1.458% and 1.412%, every copy within 0.02% (c08)
+   * - 138.0 x 95.6 um
+     - 1.44:1
+     - 150 x 100 um
+     - 12.0 and 4.4 um
+     - 48.3%
+     - as c08, since every copy keeps its bumps
+   * - 138.0 x 98.3 um
+     - 1.40:1
+     - 150 x 100 um
+     - 12.0 and 1.7 um
+     - 46.9%
+     - as c08
+   * - 129.7 x 92.3 um
+     - 1.40:1
+     - 140 x 100 um
+     - 10.3 and 7.7 um
+     - 53.2%
+     - 1.44% to 1.69% and 1.40% to 1.67%, by column (c08-x5, c08-x15,
+       c08-x35, c08-x45)
+
+Inside the 150 x 100 um pitch a 1.4:1 outline must be at least 138 um wide to
+keep the column channels within 12 um, and is then 98.3 um tall. That leaves a
+row channel of 1.7 um, too narrow for row 1's north pins and the registers
+beside them. The tallest outline that keeps 4 um between the rows is 1.44:1,
+and its cells fill only 48%.
+
+A pitch of 140 x 100 um fits a 1.4:1 outline at 53%, but 140 um is not a
+multiple of the 50 um bump period. With the array centred on the bumps, the
+copies of two columns then sit 15 and 5 um to one side of the nearest bump
+column and those of the other two 5 and 15 um to the other side, and each
+column sees its own drop. Runs c08-x5 to c08-x45 are sign-off's IR check
+alone on the c08 layout with the whole bump array moved east by 5, 15, 35 and
+45 um (run c08-half by 25 um), so each gives the drop of a copy at that phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array moved east by
+     - 0 um
+     - 5 um
+     - 15 um
+     - 25 um
+     - 35 um
+     - 45 um
+   * - VDD
+     - 1.458%
+     - 1.480%
+     - 1.693%
+     - 1.744%
+     - 1.634%
+     - 1.444%
+   * - VSS
+     - 1.412%
+     - 1.402%
+     - 1.597%
+     - 1.717%
+     - 1.671%
+     - 1.444%
+   * - Run
+     - c08
+     - c08-x5
+     - c08-x15
+     - c08-half
+     - c08-x35
+     - c08-x45
+
+The worst column of the 140 um pitch would therefore drop about 0.24% more
+on VDD and 0.26% more on VSS than today's copies, and the columns would differ
+by up to 0.27%, still within the top's share of 2.0%. These runs keep c08's
+partition and move the bumps under every copy at once, so they leave out the
+smaller partition's denser power and the mix of phases along the array. The
+narrower pitch also makes the cluster 31 + 3 x 140 + 129.7 + 31 = 612 um wide (2.35:1) unless its strips widen. The
+outline stays at 1.57:1 in the 150 x 100 um pitch, where every copy sees the
+same bumps and the same drop.
+
 The eight partitions stand in four columns and two rows at a pitch of
 150 x 100 um, all R0, which leaves channels of about 12 um between columns
 (11.98 um after snapping to the pin grid) and 11.96 um between the rows. With

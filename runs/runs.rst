@@ -130,3 +130,13 @@ dash means the stage did not produce the figure.
      - 0
      - 4,914
      - ``c08_grid_and_repair.rst``
+   * - c08-swap, c08-half, c08-x5 to c08-x45
+     - cluster
+     - sign-off IR check alone on c08, bump array moved
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``c08_bump_phase.rst``
