@@ -195,8 +195,10 @@ Changes made during design
        to 10.2% of the arc later than flat timing.
      - medium
      - A boundary hold budget: the cluster's repair derates the partitions'
-       arcs to 0.83 early, 12% beyond the OCV, while sign-off keeps 5%
-       (specification, Boundary hold budget).
+       delay arcs to 0.83 and their hold checks to 1.18 early, while sign-off
+       keeps 5% (specification, Boundary hold budget). A trial with the output
+       budget alone (c08b) left one input 1.2 ps short, which the check
+       derate covers.
      - ``make flat-timing``, run c09
 
 Review of the changed plan

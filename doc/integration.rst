@@ -202,8 +202,7 @@ order:
 Memory test
 -----------
 
-The memory test runs March C- on all 72 memories at once over APB. Its run on
-the final netlist passes in sign-off (run c08, ``+test=bist``).
+The memory test runs March C- on all 72 memories at once, started over APB.
 
 #. Check that every partition is idle: ``CLUSTER_STATUS`` bits 7:0 all 1.
 #. Write 1 to bit 0 of ``BIST_START``. The write ends with ``pslverr``, and
@@ -218,6 +217,16 @@ the final netlist passes in sign-off (run c08, ``+test=bist``).
 While the test runs, every partition refuses ``START`` with ``pslverr`` and
 discards vector words, setting ``STATUS.VEC_ERROR``. The test overwrites the
 memories, which hold no live data when every partition is idle.
+
+``make bist-netlist`` runs this procedure on the routed cluster netlist with
+the routed partition netlist in every copy and the memory model, without
+delays. On the netlists of runs c08 and p03 every memory passes. The test
+holds ``bist_mode`` at every partition for 1,296 ``clk`` cycles and ends
+1,326 ``clk`` cycles (148 ``pclk`` cycles) after the ``BIST_START`` write
+begins, inside the 1,280 to 1,500 cycles that ``doc/interface.rst`` states.
+The first poll that saw done ended 154 ``pclk`` cycles after the write. Its
+bad case gives one bit of window bank 2 in ``u_part5`` a stuck value, and the
+test then reports memory 48 alone.
 
 Power
 -----
@@ -394,15 +403,11 @@ fail. Each stands in ``signoff/pending``.
 Views
 -----
 
-``make partition-abstract`` writes the partition's abstract into
-``build/partition/abstract/``: a LEF with its signal pins on the west, east and
-north edges and its supply pins on M6, and Liberty for the slow, typical and
-fast corners. Each Liberty file is written in a session with only its own
-corner loaded, from an SDC without a driving cell, so that the fast view carries
-the fast corner's clock to output.
-
-``make handoff``, after ``make signoff``, collects the cluster's views in
-``build/handoff/``, with a SHA-256 list of every file:
+``make handoff`` collects the hand-off views in ``build/handoff/`` after
+``make signoff``, and writes ``MANIFEST`` with the size, SHA-256, run and
+commit of every file. Give the run's name as ``HANDOFF_RUN``. It then loads
+every LEF in OpenROAD and every Liberty file in OpenSTA once, and fails when
+one does not load.
 
 .. list-table::
    :header-rows: 1
@@ -414,21 +419,145 @@ the fast corner's clock to output.
    * - ``cluster/spmv_cluster.lef``
      - abstract, with every layer up to M7 blocked and the supply pins on M9
    * - ``cluster/spmv_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing views, each written with one corner loaded
+     - timing views at SS, TT and FF, each written with one corner loaded and
+       without the port driver
    * - ``cluster/spmv_cluster.v``
      - the routed netlist, with the partitions as cells
    * - ``cluster/spmv_cluster_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - extracted parasitics of the top
    * - ``cluster/spmv_cluster.func.sdc``, ``.shift.sdc``
      - constraints by mode
-   * - ``partition/``
-     - the same views of ``spmv_partition``
+   * - ``partition/spmv_partition.gds``, ``.lef``, ``_slow.lib``,
+       ``_typical.lib``, ``_fast.lib``
+     - the partition's layout, abstract and timing views
+   * - ``partition/spmv_partition.v``, ``_SS.spef``, ``_TT.spef``,
+       ``_FF.spef``, ``.func.sdc``, ``.shift.sdc``
+     - the partition's netlist, parasitics and constraints
    * - ``ir/``
      - the static IR maps of both nets at the peak workload, for each level
+   * - ``MANIFEST``
+     - the list of files above, with the run and commit of each
 
-The cluster's timing views leave out paths inside the partitions. For timing
-across the hierarchy, link ``spmv_partition.v`` into every copy and read its
-SPEF once per copy, as ``make flat-timing`` does.
+The cluster's timing views leave out paths inside the partitions, and each
+arc holds one delay, written without the 5% OCV. Setup and hold at the ports
+therefore read better through the views than in flat timing, and the early
+clock to output reads later. The table compares a few port arcs of the c08
+views with flat timing of the same layout (``scripts/handoff/port_arcs.py``).
+Negative setup and positive hold figures are the requirement at the port.
+
+.. list-table:: Port arcs of the cluster's timing view against flat timing (ps)
+   :header-rows: 1
+
+   * - Arc
+     - Corner
+     - View
+     - Flat
+     - Flat less view
+   * - clk to res_data[0], early
+     - SS
+     - 660.4
+     - 594.5
+     - -65.9
+   * - clk to res_data[0], late
+     - SS
+     - 665.3
+     - 684.3
+     - +19.0
+   * - clk to res_data[511], early
+     - SS
+     - 584.9
+     - 521.7
+     - -63.2
+   * - clk to res_data[511], late
+     - SS
+     - 590.5
+     - 605.3
+     - +14.8
+   * - band_data[0] setup to clk
+     - SS
+     - -150.4
+     - -114.4
+     - +36.0
+   * - band_data[0] hold to clk
+     - SS
+     - 231.0
+     - 265.6
+     - +34.6
+   * - vec_data[511] setup to clk
+     - SS
+     - -113.7
+     - -76.0
+     - +37.7
+   * - vec_data[511] hold to clk
+     - SS
+     - 196.5
+     - 232.7
+     - +36.2
+   * - pclk to prdata[0], early
+     - SS
+     - 222.6
+     - 190.3
+     - -32.3
+   * - pclk to prdata[0], late
+     - SS
+     - 234.7
+     - 232.3
+     - -2.4
+   * - clk to res_data[0], early
+     - FF
+     - 376.7
+     - 342.0
+     - -34.7
+   * - clk to res_data[0], late
+     - FF
+     - 378.8
+     - 391.2
+     - +12.4
+   * - clk to res_data[511], early
+     - FF
+     - 359.2
+     - 323.8
+     - -35.4
+   * - clk to res_data[511], late
+     - FF
+     - 360.0
+     - 371.2
+     - +11.2
+   * - band_data[0] setup to clk
+     - FF
+     - -143.8
+     - -123.5
+     - +20.3
+   * - band_data[0] hold to clk
+     - FF
+     - 172.4
+     - 192.8
+     - +20.4
+   * - vec_data[511] setup to clk
+     - FF
+     - -136.0
+     - -114.3
+     - +21.7
+   * - vec_data[511] hold to clk
+     - FF
+     - 166.1
+     - 187.8
+     - +21.7
+   * - pclk to prdata[0], early
+     - FF
+     - 123.9
+     - 106.7
+     - -17.2
+   * - pclk to prdata[0], late
+     - FF
+     - 124.0
+     - 124.0
+     - +0.0
+
+Time the cluster flat for sign-off: link ``spmv_partition.v`` into every copy
+and read its SPEF once per copy, as ``make flat-timing`` does. If you time it
+by its views, add 40 ps to the setup and hold requirements of the inputs, and
+take the early clock to output 70 ps earlier than the view's.
 
 Test
 ----

@@ -656,8 +656,32 @@ The gap scales with the arc, so the budget is a derate. The cluster's repair
 stage reads the partitions' arcs with an early derate of 0.83, 12% below the
 5% OCV and 1.8% above the largest share measured, and keeps its 10 ps hold
 margin for the difference between global-route and extracted wires. Sign-off
-and flat timing keep the plain 5%. The budget touches only paths that start at
-a partition output, so the rest of the design is repaired as before. At FF it
-puts 147 of these endpoints below the 10 ps margin, with 1,734 ps of delay to
-add between them. Setup on these paths is not at risk, because each result and
-status bit goes only to the register beside its partition.
+and flat timing keep the plain 5%. At FF the derate puts 147 of these
+endpoints below the 10 ps margin, with 1,734 ps of delay to add between them.
+Setup on these paths is not at risk, because each result and status bit goes
+only to the register beside its partition.
+
+The view's hold times at the inputs carry no OCV either. A trial repair of the
+c08 layout with the output budget alone (run c08b) left every output with
+hold to spare in flat timing, but one input, ``u_part5/cfg_wdata[25]``, 1.2 ps
+short at FF, where the view read +7.6 ps. Across all 1,456 partition inputs
+at FF the view read up to 10.1 ps better than flat timing, and up to 15.7% of
+the view's hold time. The repair therefore also raises the partitions' hold
+checks by an early derate of 1.18. On the trial layout this leaves 40 inputs
+below the 10 ps margin, with 290 ps of delay to add between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - View less flat slack at FF
+     - As a share of the view's arc
+     - Repair derate, early
+   * - partition outputs, clock to output
+     - 13.7 to 22.2 ps
+     - 6.5% to 9.4% (10.2% at SS)
+     - 0.83 on delay arcs
+   * - partition inputs, hold time
+     - -12.7 to 10.1 ps
+     - up to 15.7%
+     - 1.18 on hold checks

@@ -140,3 +140,13 @@ dash means the stage did not produce the figure.
      - 
      - 
      - ``c08_bump_phase.rst``
+   * - c08b
+     - cluster
+     - repair trial on c08 with the boundary budget on outputs, final stage, flat timing
+     - +41.4 (flat)
+     - 0
+     - -1.2 (flat, 1 endpoint)
+     - 
+     - 0 markers
+     - 
+     - ``c08b_boundary_trial.rst``
