@@ -4,7 +4,7 @@
 # project's own scripts, and ends with the count of passed and failed steps.
 # A step that cannot run counts as failed, and the later steps still run.
 # Steps that share no input run side by side in lanes, which keeps the
-# cluster's flow on its own 12 threads and everything else on the remaining 3.
+# cluster's flow on its own 10 threads and the rest beside it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 release=build/release

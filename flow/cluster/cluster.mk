@@ -2,7 +2,7 @@
 
 CLUSTER_WORK = build/cluster
 CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/spmv_cluster/base
-CLUSTER_THREADS ?= 12
+CLUSTER_THREADS ?= 10
 CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=flow/cluster/config.mk WORK_HOME=$(CLUSTER_WORK) \
                NUM_CORES=$(CLUSTER_THREADS)
@@ -88,12 +88,16 @@ cluster-grt: cluster-cts
 	    -- $(CLUSTER_ORFS) $(CLUSTER_CORNERS) do-5_1_grt
 
 # Detailed routing, fill and the final database
+# The repair clears every wire and routes the whole design again, so this
+# route serves only the clock trim's extraction and stops after its seventh
+# pass, with some 50 markers left. Its stubborn passes grew past 48 GB and
+# were stopped by the system (c09, 12 threads).
 cluster-route: cluster-grt
 	@$(CLUSTER_STAGE) detailed-route $(CLUSTER_STAMPS)/route \
 	    -in $(CLUSTER_STAMPS)/grt $(CLUSTER_COMMON) flow/cluster/route_names.tcl \
 	    -out $(CLUSTER_RESULTS)/5_route.odb \
 	    -- $(CLUSTER_ORFS) $(CLUSTER_CORNERS) PRE_DETAIL_ROUTE_TCL=flow/cluster/route_names.tcl \
-	       do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	       DETAILED_ROUTE_END_ITERATION=7 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair on the routed placement
 # The clock taps are trimmed on the router's extracted wires at the slow
