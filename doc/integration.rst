@@ -12,8 +12,9 @@ specified in ``doc/interface.rst``, and the design in
 ``doc/specification.rst``.
 
 Every figure below names the run that gave it. Runs c08 (cluster) and p03
-(partition) are the layouts that pass their sign-off runs, and ``runs/`` holds
-their records.
+(partition) are the layouts that pass their sign-off runs. Run c09 rebuilt the
+cluster with the boundary hold budget and the clock trim, and does not yet
+pass (see Open items). ``runs/`` holds their records.
 Figures that rest on the memories' typical-only view or on the assumed memory
 power of 1.5 mW a macro are estimates.
 
@@ -118,7 +119,7 @@ Clock at the ports
 ``clk`` enters at the middle of the north edge. The cluster's timing views
 carry the insertion delay to the port registers, and the port budgets count
 from its mean. ``make metrics-cluster`` on the routed
-cluster of run c08 gives the late arrival at the slow corner, with the
+cluster of run c09 gives the late arrival at the slow corner, with the
 derates of the constraints:
 
 .. list-table::
@@ -133,34 +134,51 @@ derates of the constraints:
    * - west streams
      - ``clk``
      - 1,056
-     - 508.1 to 539.2 ps
-     - 521.6 ps
-     - 18.5 ps
+     - 523.9 to 539.1 ps
+     - 531.5 ps
+     - 14.4 ps
    * - east results
      - ``clk``
      - 520
-     - 485.7 to 544.6 ps
-     - 511.1 ps
-     - 35.0 ps
+     - 501.0 to 512.4 ps
+     - 506.9 ps
+     - 23.7 ps
    * - north edge
      - ``clk``
      - 433
-     - 486.6 to 548.2 ps
-     - 530.4 ps
-     - 34.2 ps
+     - 501.8 to 540.6 ps
+     - 529.7 ps
+     - 22.8 ps
    * - north edge, APB
      - ``pclk``
      - 83
-     - 89.4 to 94.1 ps
-     - 91.8 ps
-     - 2.4 ps
+     - 89.2 to 93.1 ps
+     - 91.2 ps
+     - 2.0 ps
 
-The mean of all ``clk`` port registers is 520.7 ps in this count. The clock
-check of the c08 sign-off run reads the mean arrival at the port registers as
+The mean of all ``clk`` port registers is 524.7 ps in this count (520.7 ps
+in c08, where the east registers stood 35.0 ps from it). The clock check of
+the c08 sign-off run reads the mean arrival at the port registers as
 487.8 ps at SS, 356.3 ps at TT and 282.3 ps at FF for ``clk``, and 83.9, 60.7
 and 48.2 ps for ``pclk``, with the farthest ``clk`` port register 34.8 ps from
 the mean at SS. Use these figures to balance the chip's clock to the senders'
 and the consumer's registers against the cluster's.
+
+Hold at the boundaries
+----------------------
+
+Every port has a minimum delay of 0 ps from the clock edge at the mean arrival
+of the port registers (``-min 0``). An input must therefore not change before
+that edge, and no output changes before it. Balance the clock of the senders'
+and the consumer's registers to the mean arrivals given above.
+
+Inside the cluster, the partitions' timing views read the early clock to
+output too late and the hold times too short, because each arc holds one
+figure from the late analysis without OCV. The cluster's repair therefore
+works to a hold budget at the partition boundary: the partitions' delay arcs
+derated to 0.83 and their hold checks to 1.18 early, against the plain 5% of
+sign-off, derived in ``doc/specification.rst`` (Boundary hold budget).
+``make flat-timing`` judges hold across the boundary on both netlists.
 
 Resets and the first access
 ---------------------------
@@ -220,7 +238,7 @@ memories, which hold no live data when every partition is idle.
 
 ``make bist-netlist`` runs this procedure on the routed cluster netlist with
 the routed partition netlist in every copy and the memory model, without
-delays. On the netlists of runs c08 and p03 every memory passes. The test
+delays. On the netlists of runs c09 and p03 every memory passes. The test
 holds ``bist_mode`` at every partition for 1,296 ``clk`` cycles and ends
 1,326 ``clk`` cycles (148 ``pclk`` cycles) after the ``BIST_START`` write
 begins, inside the 1,280 to 1,500 cycles that ``doc/interface.rst`` states.
@@ -370,9 +388,10 @@ drop at other phases along a row is tabulated under Floorplan in
 Open items
 ----------
 
-The cluster passes its sign-off run (c08), and the partition its own (p03).
-The design is not signed off, because the project's own checks below still
-fail. Each stands in ``signoff/pending``.
+The partition passes its sign-off run (p03). The cluster passed its own in
+run c08, and run c09 fixed the hold across the hierarchy and the clock at the
+port registers but misses sign-off on the items below, so the design is not
+signed off. Each stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -380,25 +399,24 @@ fail. Each stands in ``signoff/pending``.
    * - Check
      - Figure
      - Run
+   * - cluster setup (sign-off and ``make flat-timing``)
+     - -13.9 ps at SS on one endpoint, the band stream of copy 3 from its west
+       port register to the register beside the copy, about 530 um of repeated
+       wire. The same path was +43.4 ps in c08.
+     - c09
+   * - cluster slew
+     - two repeater inputs on long stream wires at 389 and 337 ps against
+       320 ps
+     - c09
+   * - cluster parasitics and gate-level build
+     - eight clock nets named like cells, left by the clock trim, without
+       parasitics and refused by the gate-level build
+     - c09
    * - partition outline ratio (``make metrics-partition``)
      - 1.568:1 (138.024 x 88.020 um) against about 1.4:1. The bump period fixes
-       the pitch at 150 x 100 um and the channels may be at most 12 um wide,
-       which leaves an outline of 138 to 143 by 88 to 96 um, and the cells fill
-       53% only at its short end. The trade is tabulated under Floorplan in
-       ``doc/specification.rst``.
+       the pitch at 150 x 100 um and the channels may be at most 12 um wide.
+       The trade is tabulated under Floorplan in ``doc/specification.rst``.
      - p01, the same outline in p03
-   * - clock at the cluster's port registers (``make metrics-cluster``)
-     - east registers up to 35.0 ps and the north group up to 34.2 ps from the
-       mean of all port registers, against the 30 ps that the clock trunk was
-       balanced to. Sign-off's own bound (5% of the period, 55.6 ps) is met.
-     - c08
-   * - hold across the hierarchy (``make flat-timing``)
-     - -6.9 ps at SS (7 endpoints, TNS -17.0 ps) and -13.4 ps at FF
-       (44 endpoints, TNS -283.5 ps), on the result and status outputs of the
-       partitions into the merger's stages beside them. Through the partition's
-       timing views sign-off reads no hold miss (worst +0.2 ps), and setup
-       passes flat at SS (+43.2 ps).
-     - c08 with p03
 
 Views
 -----
@@ -566,5 +584,5 @@ Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. In ``shift``
 mode both are 1, ``clk`` runs at 100 MHz and the chains shift from ``scan_in``
 to ``scan_out``. Chains 0 to 7 are in the ``clk`` domain and run through chain
 ``k`` of every partition in turn and then the top's own flip-flops. Chain 8 is
-in the ``pclk`` domain. The scan shift simulation of the c08 netlist passes on
+in the ``pclk`` domain. The scan shift simulation of the c09 netlist passes on
 all nine chains (4,380 to 4,404 flip-flops, and 83).

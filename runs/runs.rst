@@ -150,3 +150,13 @@ dash means the stage did not produce the figure.
      - 0 markers
      - 
      - ``c08b_boundary_trial.rst``
+   * - c09
+     - cluster
+     - from the clock tree to GDS with the boundary hold budget and the clock trim, whole sign-off run (FAIL)
+     - -13.9
+     - -13.9
+     - +5.9 (flat)
+     - 0
+     - 0 markers
+     - 
+     - ``c09_boundary_and_skew.rst``

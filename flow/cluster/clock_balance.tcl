@@ -80,7 +80,9 @@ proc ::cluster::delay_input {inst count} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # Name the net apart from the buffer. A net and an instance of one name
+    # broke the netlist's reading and left the net without parasitics (c09).
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net

@@ -89,7 +89,7 @@ cluster-grt: cluster-cts
 
 # Detailed routing, fill and the final database
 # The repair clears every wire and routes the whole design again, so this
-# route serves only the clock trim's extraction and stops after its seventh
+# route serves only the clock trim's extraction and stops after its eighth
 # pass, with some 50 markers left. Its stubborn passes grew past 48 GB and
 # were stopped by the system (c09, 12 threads).
 cluster-route: cluster-grt

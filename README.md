@@ -9,24 +9,26 @@ top level distributes the streams, merges the results into fixed slots and
 gives software a register view over APB, with a March C- memory test over all
 72 SRAMs.
 
-![The routed partition](doc/images/partition_routed.png)
+![The routed cluster](doc/images/cluster_layout.png)
 
-The routed partition (run p02; p03 differs only in its denser grid),
-138.0 x 88.0 um. The band SRAM and the eight window banks stand on the west
-half with their pin edges facing short channels, the crossbar routes through
-the centre band, and the lanes fill the east half.
+The routed cluster (run c09), 650 x 260 um. The eight partitions stand in four
+columns and two rows with their nine memories each on the west half, and the
+top's registers fill the strips and the 12 um channels between them. The
+partition's own picture is in `doc/images/partition_routed.png`.
 
 ## Status
 
 The RTL is frozen at commit `f77a9d2` (run record `runs/rtl_freeze.rst`).
-The partition gives SIGNOFF PASS (p03, whole run repeated on the frozen RTL).
-The cluster, rebuilt from synthesis with its denser top grid and with the
-repair stage in the chain to GDS (run c08, flow at commit `c0da823`), gives
-SIGNOFF PASS in a whole `signoff run signoff/cluster.toml`. The design is
-**not signed off**, because three of the project's own checks still fail:
-flat timing across the hierarchy (hold), the clock skew at the cluster's port
-registers and the partition's outline ratio (see "What is open"). The figures
-below come from the runs named beside them (the benches from `f77a9d2`).
+The partition gives SIGNOFF PASS (p03, whole run on the frozen RTL). The
+cluster gave SIGNOFF PASS in run c08 (flow at commit `c0da823`), but flat
+timing across the hierarchy missed hold there and its port registers were
+clocked up to 35.0 ps from their mean. Run c09 (flow at commit `0fc3441`)
+fixes both at their causes, with a hold budget at the partition boundary and
+a clock trim on the routed wires, and fails sign-off on three new faults: one
+setup path 13.9 ps short at SS, two slew pins and eight clock nets without
+parasitics (see "What is open"). The design is **not signed off**, and
+`make signoff` has not yet run whole from a clean checkout. The figures below
+come from the runs named beside them (the benches from `f77a9d2`).
 
 ## Targets and results
 
@@ -40,17 +42,18 @@ below come from the runs named beside them (the benches from `f77a9d2`).
 | Partition hold, extracted, FF | 0 | +6.3 ps | p03 |
 | Partition static IR drop at 1.25 x the workload | 0.4% a rail | 0.313% VDD, 0.256% VSS | p03 |
 | Partition power, workload window | | 25.3 mW, 13.6 mW of it the memories | p03 |
-| Cluster setup, extracted, SS, func | 0 | +43.1 ps (+139.4 TT, +192.8 FF) | c08 |
-| Cluster hold, extracted, FF | 0 | +0.2 ps (+4.3 SS, +5.1 TT) | c08 |
-| Flat timing across the hierarchy, func | setup and hold 0 | SS setup +43.2 ps, hold -6.9 ps (7 endpoints); FF hold -13.4 ps (44 endpoints) (open) | c08 with p03 (`make flat-timing`) |
+| Cluster setup, extracted, SS, func | 0 | -13.9 ps, 1 endpoint (open); c08 +43.1 ps | c09, c08 |
+| Cluster hold, extracted | 0 | c08: +0.2 ps FF, +4.3 ps SS | c08 |
+| Flat timing across the hierarchy, func and shift | setup and hold 0 | hold +12.4 ps SS, +5.9 ps FF; setup -13.9 ps SS (open) | c09 with p03 (`make flat-timing`) |
 | Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 1.458% VDD, 1.412% VSS at 223 mW; copies within 0.14 mV | c08 |
 | Cluster power, workload window | | 223.0 mW, 202.6 mW of it the eight partitions | c08 |
-| SLVT share of cells | at most 32% | partition 0%, cluster 7.80% of 31,486 | p03, c08 (`make metrics-*`) |
+| SLVT share of cells | at most 32% | partition 0%, cluster 7.93% of 31,357 | p03, c09 (`make metrics-*`) |
 | Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) |
 | Partition starting utilization | 53% | 52.5% | p01 (`make metrics-partition`) |
-| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | c08 |
-| Channels between partitions | at most 12 um | 11.976 and 11.964 um | c08 (`make metrics-cluster`) |
-| Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 18.5 ps, east 35.0 ps, north 34.2 ps (open) | c08 (`make metrics-cluster`) |
+| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | c09 |
+| Channels between partitions | at most 12 um | 11.976 and 11.964 um | c09 (`make metrics-cluster`) |
+| Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 14.4 ps, east 23.7 ps, north 22.8 ps; c08 35.0 ps | c09 (`make metrics-cluster`) |
+| Memory test on the final netlists | all 72 memories | all 72 pass, 1,326 `clk` cycles from the start write | c09 with p03 (`make bist-netlist`) |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | Mutants, cluster | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
@@ -71,37 +74,47 @@ Closed:
 - the partition through routing and GDS, with its abstract and timing views,
   and a whole `signoff run signoff/partition.toml` that gives SIGNOFF PASS in
   both modes;
-- the cluster through routing, repair and GDS (c08), with the top grid of
-  1.5 um M8 and M9 straps every 5 um a net, and a whole
-  `signoff run signoff/cluster.toml` that gives SIGNOFF PASS in both modes (29 checks passed);
-  its DRC found no class of marker beyond a stock block's;
+- the cluster through routing, repair and GDS with the top grid of 1.5 um M8
+  and M9 straps every 5 um a net, and a whole `signoff run
+  signoff/cluster.toml` that gave SIGNOFF PASS on run c08 (29 checks passed,
+  DRC with no class of marker beyond a stock block's);
+- hold across the hierarchy, by a hold budget at the partition boundary in
+  the cluster's repair (`doc/specification.rst`, Boundary hold budget; runs
+  c08b and c09);
+- the clock at the cluster's port registers, by a finer balance of the taps
+  and a trim on the routed wires (run c09);
+- the memory test over APB on the routed netlists of both levels
+  (`make bist-netlist`, with its stuck-bit bad case);
 - the landing checks (`make test`, 14 steps), which pass on a fresh clone of
-  `aed9244` with an empty home folder in 12 minutes;
-- the hand-off views (`make handoff` after c08: GDS, LEF, Liberty at three
-  corners, netlists, SPEF, SDC and IR maps of both levels, 26 files);
+  `0fc3441` with an empty home folder in 14 minutes;
+- the hand-off views with a manifest of run and commit (`make handoff`),
+  each LEF and Liberty view loaded once;
 - the project's own checks, each seen to fail on its bad input: the four-state
-  reset check, the scan shift simulation at both levels (the cluster's final
-  netlist of c08: nine chains of 4,380 to 4,404 flops, and 83), flat timing
-  across the hierarchy with the per-copy stage count, the layout metrics and
-  the IR maps.
+  reset check, the scan shift simulation at both levels (the c09 netlist: nine
+  chains of 4,380 to 4,404 flops, and 83), flat timing across the hierarchy
+  with the per-copy stage count, the layout metrics, the IR maps and the
+  memory test on the netlists.
 
 Open:
 
-- Flat timing across the hierarchy on c08 with p03 (`make flat-timing`)
-  passes setup at SS (+43.2 ps) and misses hold by 6.9 ps at SS (7 endpoints)
-  and by 13.4 ps at FF (44 endpoints, TNS -283.5 ps), the worst on the result
-  and status outputs of `u_part6` into the merger's stages beside it. The
-  cluster's own sign-off, which times the partitions by their views, reads
-  +0.2 ps there. Every copy has the same 2 stages in and 2 out.
-- The cluster's port registers are clocked up to 35.0 ps (east) and 34.2 ps
-  (north group) from their mean after routing, against the 30 ps that the
-  tree was built to (`make metrics-cluster`).
+- Run c09 misses setup by 13.9 ps at SS on the band stream of copy 3, from
+  its west port register to the register beside the copy, about 530 um of
+  repeated wire. The same path was the worst of c08 at +43.4 ps, so its
+  margin depends on where the repeaters land.
+- Run c09 has two repeater inputs over the 320 ps slew limit (389 and 337 ps)
+  and eight clock nets without parasitics, where the last buffer of a delay
+  chain stands directly beside its tap and the route joins them with vias
+  alone.
 - The partition's ratio is 1.57:1 against about 1.4:1. The bump pitch fixes
-  the array at 150 x 100 um and the channels at 12 um or less, and the
-  partition came out smaller than planned; `doc/specification.rst` derives it.
+  the array at 150 x 100 um and the channels at 12 um or less; the trade is
+  tabulated in `doc/specification.rst` (Floorplan).
 - `make signoff` has not been run whole from a clean checkout. The partition
-  of p03 and the cluster of c08 were each built by the same make targets from
-  committed files, and the cluster from synthesis.
+  of p03 and the cluster of c09 were each built by the same make targets from
+  committed files, the cluster from its clock tree stage on the placement of
+  c08's flow.
+- The cluster's timing views carry no OCV and one clock to output for each
+  arc, so they read the ports better than flat timing (table in
+  `doc/integration.rst`, Views).
 - Cluster mutant 92 survives: no functional input tells it apart
   (`runs/rtl_freeze.rst`).
 
@@ -116,7 +129,8 @@ else is fetched.
 |---|---|
 | `make test` | the landing checks that CI runs (`.ci/run`) |
 | `make signoff` | both levels from the sources to GDS, both sign-off runs and the project's own scripts, about five hours on 15 cores |
-| `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF, SDC and IR maps in `build/handoff/`, after `make signoff` |
+| `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF, SDC and IR maps in `build/handoff/` with a manifest, after `make signoff` (`HANDOFF_RUN=name`) |
+| `make bist-netlist` | the memory test over APB on the routed netlists of both levels |
 | `make model-check` | the reference model's self-test and the check of the committed cases |
 | `make bench` | `signoff` lock, design and bench at both levels |
 | `make partition-gds partition-abstract` | the partition to GDS, and its LEF and Liberty views |
