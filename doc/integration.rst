@@ -408,9 +408,11 @@ signed off. Each stands in ``signoff/pending``.
      - two repeater inputs on long stream wires at 389 and 337 ps against
        320 ps
      - c09
-   * - cluster parasitics and gate-level build
+   * - cluster parasitics, and every check that reads the netlist
      - eight clock nets named like cells, left by the clock trim, without
-       parasitics and refused by the gate-level build
+       parasitics and refused by yosys, so the gate-level, equivalence, RTL,
+       structure, crossing, power and IR checks could not run (all passed on
+       c08)
      - c09
    * - partition outline ratio (``make metrics-partition``)
      - 1.568:1 (138.024 x 88.020 um) against about 1.4:1. The bump period fixes

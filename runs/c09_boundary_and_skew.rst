@@ -152,8 +152,14 @@ scan shift (nine chains of 4,380 to 4,404 flops, and 83) and
 What failed
 -----------
 
-The run is not signed off. Sign-off reads the same setup miss as flat timing
-and more faults:
+The run is not signed off. The whole ``signoff run signoff/cluster.toml
+--record -j 11`` ended in 36 minutes with::
+
+   SIGNOFF FAIL cluster (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, power, ir, parasitics, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC, LVS, routing, clocks, placement, grid, the benches, coverage and mutants
+passed. Sign-off reads the same setup miss as flat timing and more faults:
 
 ::
 
@@ -175,7 +181,9 @@ path was the worst at +43.4 ps, so its margin depends on where placement and
 repair drop the repeaters. The repair's setup pass stopped on it 9 ps short
 by its own estimate.
 
-The same eight nets stopped sign-off's gate-level build::
+The same eight nets stopped every check that reads the final netlist in
+yosys (gatesim, equiv, rtl, structure, crossings, and power and ir, which
+need the gate-level activity)::
 
    ERROR gatesim      7 of 8 items passed
         error final/build: yosys exited with 1: .../layout/final.v:31558: ERROR: Cannot add cell
@@ -195,3 +203,7 @@ These are the next work: the long stream paths need a margin that does not
 depend on repeater placement (a setup margin for those paths in the repair,
 or a layer and spacing rule for the stream wires), and the repair's slew
 margin must cover the two pins.
+
+The run's figures were not kept in ``runs/signoff.csv``, which still holds
+those of c08, the last run that passed, because this run produced no power
+figure.

@@ -24,9 +24,9 @@ cluster gave SIGNOFF PASS in run c08 (flow at commit `c0da823`), but flat
 timing across the hierarchy missed hold there and its port registers were
 clocked up to 35.0 ps from their mean. Run c09 (flow at commit `0fc3441`)
 fixes both at their causes, with a hold budget at the partition boundary and
-a clock trim on the routed wires, and fails sign-off on three new faults: one
-setup path 13.9 ps short at SS, two slew pins and eight clock nets without
-parasitics (see "What is open"). The design is **not signed off**, and
+a clock trim on the routed wires, and fails sign-off on new faults: one
+setup path 13.9 ps short at SS, two slew pins, and eight clock nets named like
+cells, which seven checks could not read past (see "What is open"). The design is **not signed off**, and
 `make signoff` has not yet run whole from a clean checkout. The figures below
 come from the runs named beside them (the benches from `f77a9d2`).
 
@@ -102,9 +102,11 @@ Open:
   repeated wire. The same path was the worst of c08 at +43.4 ps, so its
   margin depends on where the repeaters land.
 - Run c09 has two repeater inputs over the 320 ps slew limit (389 and 337 ps)
-  and eight clock nets without parasitics, where the last buffer of a delay
-  chain stands directly beside its tap and the route joins them with vias
-  alone.
+  and eight clock nets that the routed-wire clock trim created with the names
+  of cells. Those nets lost their parasitics, and yosys refused the netlist,
+  so sign-off's gate-level, equivalence, RTL, structure, crossing, power and
+  IR checks could not run on c09 (they passed on c08). The clock scripts now
+  name every new net apart from its buffer, which has not been run yet.
 - The partition's ratio is 1.57:1 against about 1.4:1. The bump pitch fixes
   the array at 150 x 100 um and the channels at 12 um or less; the trade is
   tabulated in `doc/specification.rst` (Floorplan).
