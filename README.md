@@ -85,8 +85,8 @@ Closed:
   and a trim on the routed wires (run c09);
 - the memory test over APB on the routed netlists of both levels
   (`make bist-netlist`, with its stuck-bit bad case);
-- the landing checks (`make test`, 14 steps), which pass on a fresh clone of
-  `0fc3441` with an empty home folder in 14 minutes;
+- the landing checks (`make test`, 14 steps), which pass on fresh clones of
+  `0fc3441` and `861944a` with an empty home folder in 14 minutes;
 - the hand-off views with a manifest of run and commit (`make handoff`),
   each LEF and Liberty view loaded once;
 - the project's own checks, each seen to fail on its bad input: the four-state
