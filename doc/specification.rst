@@ -685,3 +685,7 @@ below the 10 ps margin, with 290 ps of delay to add between them.
      - -12.7 to 10.1 ps
      - up to 15.7%
      - 1.18 on hold checks
+
+Run c09, repaired with both derates, reads hold across the hierarchy at
++12.4 ps at SS and +5.9 ps at FF in both modes (``make flat-timing``), where
+c08 read -6.9 and -13.4 ps. It added 1,395 hold buffers, against 937 in c08.
