@@ -42,21 +42,7 @@ set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
 # Take the boundary hold budget
-# A partition's timing view carries one delay for each arc, from the late
-# analysis and without OCV, so its clock to output reads up to 10.2% of the
-# arc later than the flat netlist's early one, and its hold times up to 15.7%
-# shorter (doc/specification.rst, Boundary hold budget). Repair therefore
-# derates the partitions' delay arcs to 0.83 and their hold checks to 1.18,
-# and only here, since sign-off keeps the plain 5%.
-set boundary_delay_derate 0.83
-set boundary_check_derate 1.18
-set partitions [get_cells -filter "ref_name == $::cluster::partition_cell" *]
-if {[llength $partitions] != $::cluster::columns * $::cluster::rows} {
-  ::flow::fail "found [llength $partitions] partitions for the boundary hold budget"
-}
-set_timing_derate -early -cell_delay $boundary_delay_derate $partitions
-set_timing_derate -early -cell_check $boundary_check_derate $partitions
-::flow::say "partition arcs derated to $boundary_delay_derate and hold checks to $boundary_check_derate early"
+::cluster::take_boundary_budget
 
 # Drive each scan output from a buffer of its own
 # A chain's last flop also feeds its own logic, so the port met that logic
@@ -126,6 +112,15 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -setup_margin 0 -hold_margin 10 -verbose
+global_route -start_incremental
+::cluster::legalize $before
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Repair slew once more
+# Hold buffers and the legalization after them left four repeater inputs
+# over the limit, up to 440 ps, and two of them reached sign-off (c09).
+repair_design -slew_margin 40 -cap_margin 20 -verbose
 global_route -start_incremental
 ::cluster::legalize $before
 global_route -end_incremental

@@ -19,6 +19,11 @@ foreach net [$block getNets] {
   }
 }
 ::flow::say "wires of $cleared nets removed"
+
+# Rename nets that share a cell's name
+# The clock trim adds chains after the route stage's renaming.
+source [file join [file dirname [info script]] route_names.tcl]
+
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
@@ -45,4 +50,4 @@ global_connect
 
 # Write the repaired database
 # The router's own stays in 5_3_fillcell.odb, where a new repair starts.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_routed.odb

@@ -102,6 +102,31 @@ namespace eval cluster {
     return [list $x $y]
   }
 
+  # Boundary hold budget
+  # A partition's timing view carries one delay for each arc, from the late
+  # analysis and without OCV, so its clock to output reads up to 10.2% of the
+  # arc later than the flat netlist's early one, and its hold times up to 15.7%
+  # shorter (doc/specification.rst, Boundary hold budget). Repair therefore
+  # derates the partitions' delay arcs to 0.83 and their hold checks to 1.18,
+  # and only there, since sign-off keeps the plain 5%.
+  variable boundary_delay_derate 0.83
+  variable boundary_check_derate 1.18
+
+  proc take_boundary_budget {} {
+    variable partition_cell
+    variable columns
+    variable rows
+    variable boundary_delay_derate
+    variable boundary_check_derate
+    set partitions [get_cells -filter "ref_name == $partition_cell" *]
+    if {[llength $partitions] != $columns * $rows} {
+      ::flow::fail "found [llength $partitions] partitions for the boundary hold budget"
+    }
+    set_timing_derate -early -cell_delay $boundary_delay_derate $partitions
+    set_timing_derate -early -cell_check $boundary_check_derate $partitions
+    ::flow::say "partition arcs derated to $boundary_delay_derate and hold checks to $boundary_check_derate early"
+  }
+
   # Partition size from the loaded abstract
   proc partition_size {} {
     variable partition_cell
