@@ -7,7 +7,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_5_eco_routed.odb
 set block [ord::get_db_block]
 
-# Extract the routed wires for both corners
+# Extract the routed wires
+# One extraction serves both corners, as in the final stage.
 # The repair judged the long stream wires by their global routes, and one of
 # them came out of the router 39 ps slower than that estimate (c09). Its last
 # ps are taken here by swapping cells on such paths to a faster threshold
@@ -15,9 +16,7 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_5_eco_swap.spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_5_eco_swap.spef
-}
+read_spef $::env(RESULTS_DIR)/5_5_eco_swap.spef
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]
@@ -45,6 +44,7 @@ proc ::cluster::faster_master {master_name} {
 # step at a time. Clock tree cells and the partitions stay as they are.
 set setup_margin 10.0
 set swapped [dict create]
+set swapped_cells [dict create]
 for {set round 1} {$round <= 20} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
                  -slack_max $setup_margin]
@@ -59,15 +59,23 @@ for {set round 1} {$round <= 20} {incr round} {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
       if {[get_property $pin direction] eq "output" && $previous_arrival ne ""} {
-        lappend stages [list [expr {$arrival - $previous_arrival}] [get_property $pin full_name]]
+        lappend stages [list [expr {$arrival - $previous_arrival}] $pin]
       }
       set previous_arrival $arrival
     }
     foreach stage [lsort -real -decreasing -index 0 $stages] {
-      set pin_name [lindex $stage 1]
-      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      # A port has no cell, and a name may hold the hierarchy divider, so
+      # the cell is taken from its pin rather than by name.
+      set cell [get_cells -quiet -of_objects [lindex $stage 1]]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst_name [get_full_name $cell]
       set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      if {$inst eq "NULL"} {
+        ::flow::fail "no instance $inst_name in the database"
+      }
+      if {[[$inst getMaster] isBlock]} {
         continue
       }
       set master_name [[$inst getMaster] getName]
@@ -77,8 +85,9 @@ for {set round 1} {$round <= 20} {incr round} {
       }
       if {![dict exists $swapped $inst_name]} {
         dict set swapped $inst_name $master_name
+        dict set swapped_cells $inst_name $cell
       }
-      replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$faster] 0]
+      replace_cell $cell [lindex [get_lib_cells */$faster] 0]
       incr changed
       break
     }
@@ -93,16 +102,16 @@ for {set round 1} {$round <= 20} {incr round} {
 # Undo a swap that takes hold below zero
 set undone 0
 dict for {inst_name master_name} $swapped {
-  set inst [$block findInst $inst_name]
+  set cell [dict get $swapped_cells $inst_name]
   set worst 1e9
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set slack [get_property [get_pins $inst_name/[[$iterm getMTerm] getName]] slack_min]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF"} {
       set worst [expr {min($worst, $slack)}]
     }
   }
   if {$worst < 0.0} {
-    replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master_name] 0]
+    replace_cell $cell [lindex [get_lib_cells */$master_name] 0]
     incr undone
   }
 }
