@@ -160,3 +160,13 @@ dash means the stage did not produce the figure.
      - 0 markers
      - 
      - ``c09_boundary_and_skew.rst``
+   * - w01
+     - both
+     - whole ``make signoff`` from a clean checkout: partition SIGNOFF PASS, cluster still in its flow when the work landed
+     - +63.9 (partition)
+     - 0
+     - +5.4 (partition)
+     - 
+     - 
+     - 4,117 (partition)
+     - ``w01_whole_signoff.rst``

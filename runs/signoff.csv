@@ -24,15 +24,15 @@ partition,bench_macs_per_kcycle,4014
 partition,bench_steady_from_ns,9690
 partition,bench_steady_to_ns,24038
 partition,bench_warmup_cycles,1114
-partition,cell_area_um2,4103.23
+partition,cell_area_um2,4116.62
 partition,core_area_um2,11905.9
 partition,die_area_um2,12148.9
 partition,excepted_endpoints,0
 partition,exceptions,4
-partition,hold_slack_ns,0.006349
+partition,hold_slack_ns,0.005362
 partition,period_ns,1.111
-partition,power_mw,25.3319
-partition,setup_slack_ns,0.061251
-partition,synth_cells,28316
+partition,power_mw,25.2902
+partition,setup_slack_ns,0.063924
+partition,synth_cells,28300
 partition,timed_endpoints,16700
-partition,wire_length_um,159829
+partition,wire_length_um,157281

@@ -26,9 +26,15 @@ clocked up to 35.0 ps from their mean. Run c09 (flow at commit `0fc3441`)
 fixes both at their causes, with a hold budget at the partition boundary and
 a clock trim on the routed wires, and fails sign-off on new faults: one
 setup path 13.9 ps short at SS, two slew pins, and eight clock nets named like
-cells, which seven checks could not read past (see "What is open"). The design is **not signed off**, and
-`make signoff` has not yet run whole from a clean checkout. The figures below
-come from the runs named beside them (the benches from `f77a9d2`).
+cells, which seven checks could not read past (see "What is open"). The design is **not signed off**.
+
+The first whole `make signoff` from a clean checkout, run w01 (commit
+`3096b8b`, its cluster repair script from `7e4d99b`), gave SIGNOFF PASS for
+the partition and passed every partition check but the listed outline ratio;
+its cluster half, with the fixes for c09's faults, was still in its flow when
+this commit was made, so the cluster is not yet signed off from it
+(`runs/w01_whole_signoff.rst`). The figures below come from the runs named
+beside them (the benches from `f77a9d2`).
 
 ## Targets and results
 
@@ -38,18 +44,18 @@ come from the runs named beside them (the benches from `f77a9d2`).
 | Partition throughput, first to last result | 3,875 MACs / 1,000 cycles | 4,014 | partition bench, `+test=workload` |
 | Cluster latency, port to port, equal for all copies | 20 cycles | 17 for every copy | cluster bench, `+test=workload` |
 | Cluster throughput | 31,000 MACs / 1,000 cycles | 32,109 | cluster bench, `+test=workload` |
-| Partition setup, extracted, SS, func | 0 | +61.3 ps | p03 |
-| Partition hold, extracted, FF | 0 | +6.3 ps | p03 |
-| Partition static IR drop at 1.25 x the workload | 0.4% a rail | 0.313% VDD, 0.256% VSS | p03 |
-| Partition power, workload window | | 25.3 mW, 13.6 mW of it the memories | p03 |
+| Partition setup, extracted, SS, func | 0 | +63.9 ps | w01 (p03 +61.3 ps) |
+| Partition hold, extracted, FF | 0 | +5.4 ps | w01 (p03 +6.3 ps) |
+| Partition static IR drop at 1.25 x the workload | 0.4% a rail | 0.272% VDD, 0.243% VSS | w01 (`make ir-maps-partition`) |
+| Partition power, workload window | | 25.3 mW (13.6 mW of it the memories in p03) | w01, p03 |
 | Cluster setup, extracted, SS, func | 0 | -13.9 ps, 1 endpoint (open); c08 +43.1 ps | c09, c08 |
 | Cluster hold, extracted | 0 | c08: +0.2 ps FF, +4.3 ps SS | c08 |
 | Flat timing across the hierarchy, func and shift | setup and hold 0 | hold +12.4 ps SS, +5.9 ps FF; setup -13.9 ps SS (open) | c09 with p03 (`make flat-timing`) |
 | Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 1.458% VDD, 1.412% VSS at 223 mW; copies within 0.14 mV | c08 |
 | Cluster power, workload window | | 223.0 mW, 202.6 mW of it the eight partitions | c08 |
-| SLVT share of cells | at most 32% | partition 0%, cluster 7.93% of 31,357 | p03, c09 (`make metrics-*`) |
+| SLVT share of cells | at most 32% | partition 0% of 32,048, cluster 7.93% of 31,357 | w01, c09 (`make metrics-*`) |
 | Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) |
-| Partition starting utilization | 53% | 52.5% | p01 (`make metrics-partition`) |
+| Partition starting utilization | 53% | 52.45% | w01 (`make metrics-partition`) |
 | Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | c09 |
 | Channels between partitions | at most 12 um | 11.976 and 11.964 um | c09 (`make metrics-cluster`) |
 | Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 14.4 ps, east 23.7 ps, north 22.8 ps; c08 35.0 ps | c09 (`make metrics-cluster`) |
@@ -106,14 +112,17 @@ Open:
   of cells. Those nets lost their parasitics, and yosys refused the netlist,
   so sign-off's gate-level, equivalence, RTL, structure, crossing, power and
   IR checks could not run on c09 (they passed on c08). The clock scripts now
-  name every new net apart from its buffer, which has not been run yet.
+  name every new net apart from its buffer, the repair stage renames any net
+  that shares a cell's name before its route, repairs slew once more after
+  hold, and ends with a threshold swap on the extracted wires for paths under
+  10 ps of setup; none of this has reached sign-off yet.
 - The partition's ratio is 1.57:1 against about 1.4:1. The bump pitch fixes
   the array at 150 x 100 um and the channels at 12 um or less; the trade is
   tabulated in `doc/specification.rst` (Floorplan).
-- `make signoff` has not been run whole from a clean checkout. The partition
-  of p03 and the cluster of c09 were each built by the same make targets from
-  committed files, the cluster from its clock tree stage on the placement of
-  c08's flow.
+- `make signoff` has not yet run whole from a clean checkout. Run w01 built
+  and signed off the partition that way; its cluster half has not finished.
+  The cluster of c09 was built by the same make targets from committed files,
+  from its clock tree stage on the placement of c08's flow.
 - The cluster's timing views carry no OCV and one clock to output for each
   arc, so they read the ports better than flat timing (table in
   `doc/integration.rst`, Views).
