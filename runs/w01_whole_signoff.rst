@@ -135,13 +135,45 @@ Cluster layout
 --------------
 
 The cluster flow ran from synthesis on the partition abstract of this run.
-At 14:25 UTC its global-route stage was repairing hold, with the worst hold
-at -42.5 ps on ``u_merger/u_slice1/u_near/res_data_out[35]`` and falling TNS.
+Figures from its logs as far as it went before the work landed:
+
+- Global route: no overflow on any layer (15.79% of the resources used,
+  993,569 um). The stage took 1 h 40 min, against about 40 minutes in c09:
+  ``repair_design`` took 1,688 s, the setup repair brought the worst of 23
+  endpoints from -62.0 to +2.5 ps (``u_distributor/u_slice7/u_west`` credit
+  outputs first), and the hold repair took 3,013 s and inserted 3,086 hold
+  buffers to bring hold from -42.5 ps (``u_merger/u_slice1/u_near`` result
+  stage and the distributor's scan inputs) to +10.0 ps.
+- Detailed route: 1 h 30 min at 10 threads, 22.4 GB.
+- The clock trim on the routed wires read the groups from 472.7 to 697.0 ps,
+  against 484.9 to 526.0 ps in c09, and after four rounds left one group
+  110.3 ps late, which its moves (swapping chain buffers, adding or removing
+  one) cannot take back from a group that is late. The log::
+
+     flow: partition insertion delay 154.4 to 252.3 ps, balanced at 203.4
+     flow: routed groups from 472.7 to 697.0 ps, aiming at 505.2 ps
+     flow: clock trim 1: groups from 32.5 ps early to 191.8 ps late, 15 buffers swapped, 13 added or removed
+     flow: clock trim 4: groups from 2.6 ps early to 110.3 ps late, 0 buffers swapped, 1 added or removed
+
+  Which group is late and why was not found before the work landed; it is
+  the first thing to read in the next run, since a group 110 ps late would
+  fail the port-register skew and cost setup or hold at the top.
 
 What this run decides
 ---------------------
 
 The partition half of ``make signoff`` passes from a clean checkout on a new
 machine, with SIGNOFF PASS and every project check but the listed outline
-ratio. The cluster half must run again in a session that starts with it,
-since it needs about four hours after the partition's two.
+ratio. The cluster half was in its repair stage when the work landed, so the
+threshold swap, the second slew repair and the net renaming have not reached
+sign-off. On this machine the whole run needs more than six hours (the
+partition's layout about 1 h 50 min, the cluster's flow over 4 h), so it must
+start at the very beginning of a session, and the late clock group above must
+be understood first.
+
+Landing checks
+--------------
+
+``.ci/run`` on a fresh clone of ``0bc5b41`` with an empty home folder, beside
+this run's cluster flow: 14 passed, 0 failed, the longest step the cluster
+bench at 1,097 s.
