@@ -65,6 +65,10 @@ proc ::cluster::arrival {iterms} {
 set ::cluster::delay_cell BUFx2_ASAP7_75t_L
 set ::cluster::delay_count 0
 
+# Delay of one chain buffer at the slow corner, a little above the 22 to 27 ps
+# measured (c08, w01), so that whole buffers fall short rather than over
+set ::cluster::delay_step 25.0
+
 # Delay a buffer's input by a chain of buffers beside it
 proc ::cluster::delay_input {inst count} {
   set block [ord::get_db_block]
@@ -147,7 +151,7 @@ proc ::cluster::group_time {name sinks insertion} {
 proc ::cluster::trim {groups insertion target refresh} {
   set trims [dict create BUFx4_ASAP7_75t_L 6.5 BUFx5_ASAP7_75t_L 3.1 BUFx3_ASAP7_75t_SL -3.6]
   set tolerance 3.0
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 6} {incr round} {
     set swapped 0
     set changed 0
 
@@ -177,14 +181,20 @@ proc ::cluster::trim {groups insertion target refresh} {
         incr swapped
         continue
       }
+      # A group far off gains or loses as many whole buffers as its error
+      # holds. One buffer a round left a group 191.8 ps late on the routed
+      # wires still 110.3 ps late after four rounds (w01).
+      set whole [expr {max(1, int(abs($error) / $::cluster::delay_step))}]
       if {$error > 12.0 || ($error > 0 && ![llength $free])} {
-        ::cluster::delay_input $inst 1
-        incr changed
+        ::cluster::delay_input $inst $whole
+        incr changed $whole
         continue
       }
       if {$error < -12.0 && [llength $free]} {
-        ::cluster::remove_delay [lindex $free end]
-        incr changed
+        foreach buffer [lrange [lreverse $free] 0 [expr {$whole - 1}]] {
+          ::cluster::remove_delay $buffer
+          incr changed
+        }
         continue
       }
       foreach buffer $free {
@@ -261,8 +271,24 @@ proc ::cluster::balance {groups insertion} {
   }
 
   ::cluster::trim $groups $insertion $target {estimate_parasitics -placement}
+  ::cluster::report_groups $groups $insertion balanced
+  return $target
+}
+
+# One line a group: its arrival, the length of its delay chain and how far
+# the chain's farthest buffer stands from the tap or driver
+proc ::cluster::report_groups {groups insertion what} {
   dict for {name group} $groups {
-    ::flow::say [format "  %-20s %7.1f ps" $name [::cluster::group_time $name [lindex $group 1] $insertion]]
+    set inst [lindex $group 0]
+    lassign [$inst getLocation] x y
+    set reach 0.0
+    set chain [::cluster::delay_chain $inst]
+    foreach buffer $chain {
+      lassign [$buffer getLocation] bx by
+      set reach [expr {max($reach, [::flow::um [expr {abs($bx - $x) + abs($by - $y)}]])}]
+    }
+    ::flow::say [format "  %-20s %7.1f ps %s, chain of %d within %.1f um" $name \
+      [::cluster::group_time $name [lindex $group 1] $insertion] $what [llength $chain] $reach]
   }
 }
 

@@ -8,8 +8,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance the taps and partition drivers
-::cluster::balance [::cluster::clock_groups] [::cluster::partition_insertion]
+set groups [::cluster::clock_groups]
+set insertion [::cluster::partition_insertion]
+set target [::cluster::balance $groups $insertion]
 detailed_placement
+
+# Trim again on the legalized chains
+# The balance stacks each chain's buffers on its tap or driver, and the
+# legalizer spreads them out.
+estimate_parasitics -placement
+::cluster::report_groups $groups $insertion legalized
+::cluster::trim $groups $insertion $target {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+::cluster::report_groups $groups $insertion "legalized again"
 
 # Read the constraints against the built tree
 # Port budgets count from the mean clock arrival, which exists only now, so

@@ -36,6 +36,7 @@ set groups [::cluster::clock_groups]
 set times [lsort -real [lmap {name group} $groups {::cluster::group_time $name [lindex $group 1] $insertion}]]
 set target [lindex $times [expr {[llength $times] / 2}]]
 ::flow::say [format "routed groups from %.1f to %.1f ps, aiming at %.1f ps" [lindex $times 0] [lindex $times end] $target]
+::cluster::report_groups $groups $insertion routed
 ::cluster::trim $groups $insertion $target {}
 
 # Legalize the new and swapped buffers
