@@ -34,3 +34,24 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Hold the clock cells where they stand
+# Later legalizations, after the slew and hold buffers of the route stage,
+# moved the delay chains' buffers: one tap's chain of 16 spread from 2.2 to
+# 6.4 um and its group came 57 ps late on the routed wires (w02), and in w01,
+# without the second trim above, one group came 191.8 ps late. Every cell that
+# drives a clock net is therefore fixed from here on.
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+      break
+    }
+  }
+}
+::flow::say "$fixed clock cells fixed in place"

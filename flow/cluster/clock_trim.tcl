@@ -44,6 +44,13 @@ set target [lindex $times [expr {[llength $times] / 2}]]
 # stood before the trim is locked, so that only they move. The repair routes
 # every net again.
 remove_fillers
+set firm {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend firm [$inst getName]
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -59,6 +66,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Hold the clock cells fixed again, as the clock tree stage left them
+foreach name $firm {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Write the trimmed database
 orfs_write_db $::env(RESULTS_DIR)/5_3_trimmed.odb
