@@ -170,3 +170,13 @@ dash means the stage did not produce the figure.
      - 
      - 4,117 (partition)
      - ``w01_whole_signoff.rst``
+   * - w02
+     - both
+     - whole ``make signoff``; cluster SIGNOFF FAIL (routing, DRC and LVS on a database that lost its router patches)
+     - +27.2 (cluster)
+     - 0
+     - +3.5 (cluster)
+     - 0
+     - 25,104 M2 minimum-area markers
+     - 5,018 (cluster)
+     - ``w02_whole_signoff.rst``

@@ -104,18 +104,20 @@ cluster-route: cluster-grt
 # corner, then slew, setup, hold and the scan outputs' buffers are judged on
 # a fresh global route with the constraints read against the routed tree,
 # and then the whole design is routed again. Paths left under 10 ps of setup
-# on the extracted wires get cells of a faster flavour last. Each step runs
+# on the extracted wires get cells of a faster flavour last, applied to the
+# routed database in a session without extraction. Each step runs
 # in a session of its own. The stage starts from the router's database with
 # fill (5_3_fillcell.odb) and writes 5_route.odb, where the final stage starts.
 cluster-eco: cluster-route
 	@$(CLUSTER_STAGE) eco $(CLUSTER_STAMPS)/eco \
 	    -in $(CLUSTER_STAMPS)/route $(CLUSTER_COMMON) flow/cluster/clock_balance.tcl flow/cluster/clock_trim.tcl \
-	        flow/cluster/eco.tcl flow/cluster/eco_route.tcl flow/cluster/route_names.tcl flow/cluster/eco_swap.tcl \
+	        flow/cluster/eco.tcl flow/cluster/eco_route.tcl flow/cluster/route_names.tcl flow/cluster/eco_swap.tcl flow/cluster/eco_apply.tcl \
 	    -out $(CLUSTER_RESULTS)/5_route.odb \
 	    -- bash -c '$(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim && \
 	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	                $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
-	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap'
+	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap && \
+	                $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply'
 
 cluster-final: cluster-eco
 	@$(CLUSTER_STAGE) final $(CLUSTER_STAMPS)/final \

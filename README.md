@@ -11,7 +11,7 @@ gives software a register view over APB, with a March C- memory test over all
 
 ![The routed cluster](doc/images/cluster_layout.png)
 
-The routed cluster (run c09), 650 x 260 um. The eight partitions stand in four
+The routed cluster (run w02), 650 x 260 um. The eight partitions stand in four
 columns and two rows with their nine memories each on the west half, and the
 top's registers fill the strips and the 12 um channels between them. The
 partition's own picture is in `doc/images/partition_routed.png`.
@@ -19,22 +19,21 @@ partition's own picture is in `doc/images/partition_routed.png`.
 ## Status
 
 The RTL is frozen at commit `f77a9d2` (run record `runs/rtl_freeze.rst`).
-The partition gives SIGNOFF PASS (p03, whole run on the frozen RTL). The
-cluster gave SIGNOFF PASS in run c08 (flow at commit `c0da823`), but flat
-timing across the hierarchy missed hold there and its port registers were
-clocked up to 35.0 ps from their mean. Run c09 (flow at commit `0fc3441`)
-fixes both at their causes, with a hold budget at the partition boundary and
-a clock trim on the routed wires, and fails sign-off on new faults: one
-setup path 13.9 ps short at SS, two slew pins, and eight clock nets named like
-cells, which seven checks could not read past (see "What is open"). The design is **not signed off**.
+The design is **not signed off**.
 
-The first whole `make signoff` from a clean checkout, run w01 (commit
-`3096b8b`, its cluster repair script from `7e4d99b`), gave SIGNOFF PASS for
-the partition and passed every partition check but the listed outline ratio;
-its cluster half, with the fixes for c09's faults, was still in its flow when
-this commit was made, so the cluster is not yet signed off from it
-(`runs/w01_whole_signoff.rst`). The figures below come from the runs named
-beside them (the benches from `f77a9d2`).
+Run w02 is a whole `make signoff` from a fresh clone (commit `0720d80` for
+every cluster stage; `runs/w02_whole_signoff.rst`). The partition gives
+SIGNOFF PASS and passes every own check but the listed outline ratio. The
+cluster's layout, flat timing across the hierarchy, the port-register clock,
+the IR maps, scan shift and the memory test on the netlists all pass, but
+its sign-off fails on routing, DRC and LVS: the repair stage's last step
+wrote the final database from a session that had extracted the wires, and
+that database lost the router's patches (25,104 M2 minimum-area markers).
+The step is fixed in this commit (swaps applied in a session without
+extraction), as is a clock placement fault that the same run found; neither
+fix has run through the flow yet. Ten pending rows of run c09 that w02
+passed are removed. The figures below come from the runs named beside them
+(the benches from `f77a9d2`).
 
 ## Targets and results
 
@@ -48,18 +47,18 @@ beside them (the benches from `f77a9d2`).
 | Partition hold, extracted, FF | 0 | +5.4 ps | w01 (p03 +6.3 ps) |
 | Partition static IR drop at 1.25 x the workload | 0.4% a rail | 0.272% VDD, 0.243% VSS | w01 (`make ir-maps-partition`) |
 | Partition power, workload window | | 25.3 mW (13.6 mW of it the memories in p03) | w01, p03 |
-| Cluster setup, extracted, SS, func | 0 | -13.9 ps, 1 endpoint (open); c08 +43.1 ps | c09, c08 |
-| Cluster hold, extracted | 0 | c08: +0.2 ps FF, +4.3 ps SS | c08 |
-| Flat timing across the hierarchy, func and shift | setup and hold 0 | hold +12.4 ps SS, +5.9 ps FF; setup -13.9 ps SS (open) | c09 with p03 (`make flat-timing`) |
-| Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 1.458% VDD, 1.412% VSS at 223 mW; copies within 0.14 mV | c08 |
-| Cluster power, workload window | | 223.0 mW, 202.6 mW of it the eight partitions | c08 |
-| SLVT share of cells | at most 32% | partition 0% of 32,048, cluster 7.93% of 31,357 | w01, c09 (`make metrics-*`) |
+| Cluster setup, extracted, SS, func | 0 | +27.2 ps (on the w02 database, whose routes lost their patches) | w02 |
+| Cluster hold, extracted | 0 | +3.5 ps (same database) | w02 |
+| Flat timing across the hierarchy, func and shift | setup and hold 0 | setup +27.2 ps SS; hold +17.1 ps SS, +5.6 ps FF | w02 (`make flat-timing`) |
+| Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 1.457% VDD, 1.410% VSS; copies within 0.138 mV | w02 (`make ir-maps-cluster`) |
+| Cluster power, workload window | | 223.3 mW (c08: 223.0 mW, 202.6 mW of it the eight partitions) | w02, c08 |
+| SLVT share of cells | at most 32% | partition 0% of 32,048, cluster 7.82% of 32,170 | w02 (`make metrics-*`) |
 | Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) |
 | Partition starting utilization | 53% | 52.45% | w01 (`make metrics-partition`) |
-| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | c09 |
-| Channels between partitions | at most 12 um | 11.976 and 11.964 um | c09 (`make metrics-cluster`) |
-| Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 14.4 ps, east 23.7 ps, north 22.8 ps; c08 35.0 ps | c09 (`make metrics-cluster`) |
-| Memory test on the final netlists | all 72 memories | all 72 pass, 1,326 `clk` cycles from the start write | c09 with p03 (`make bist-netlist`) |
+| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | w02 |
+| Channels between partitions | at most 12 um | 11.976 and 11.964 um | w02 (`make metrics-cluster`) |
+| Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 12.6 ps, east 12.9 ps, north 12.6 ps, pclk 2.5 ps; c08 35.0 ps | w02 (`make metrics-cluster`) |
+| Memory test on the final netlists | all 72 memories | all 72 pass, 1,326 `clk` and 148 `pclk` cycles from the start write | w02 (`make bist-netlist`) |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | Mutants, cluster | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
@@ -84,45 +83,42 @@ Closed:
   and M9 straps every 5 um a net, and a whole `signoff run
   signoff/cluster.toml` that gave SIGNOFF PASS on run c08 (29 checks passed,
   DRC with no class of marker beyond a stock block's);
-- hold across the hierarchy, by a hold budget at the partition boundary in
-  the cluster's repair (`doc/specification.rst`, Boundary hold budget; runs
-  c08b and c09);
-- the clock at the cluster's port registers, by a finer balance of the taps
-  and a trim on the routed wires (run c09);
+- hold and setup across the hierarchy, by a hold budget at the partition
+  boundary in the cluster's repair (`doc/specification.rst`, Boundary hold
+  budget); `make flat-timing` passes in both modes at SS and FF (run w02);
+- the clock at the cluster's port registers, by a balance of the taps, a
+  second trim on the legalized delay chains and a trim on the routed wires:
+  every group within 12.9 ps of the mean against 30 ps (run w02);
 - the memory test over APB on the routed netlists of both levels
   (`make bist-netlist`, with its stuck-bit bad case);
-- the landing checks (`make test`, 14 steps), which pass on fresh clones of
-  `0fc3441` and `861944a` with an empty home folder in 14 minutes;
+- the landing checks (`make test`, 14 steps), which pass on a fresh clone of
+  `01146fb` with an empty home folder in 18 minutes;
 - the hand-off views with a manifest of run and commit (`make handoff`),
   each LEF and Liberty view loaded once;
 - the project's own checks, each seen to fail on its bad input: the four-state
-  reset check, the scan shift simulation at both levels (the c09 netlist: nine
-  chains of 4,380 to 4,404 flops, and 83), flat timing across the hierarchy
+  reset check, the scan shift simulation at both levels (the w02 netlist: nine
+  chains of 4,364 to 4,404 flops, and 83), flat timing across the hierarchy
   with the per-copy stage count, the layout metrics, the IR maps and the
   memory test on the netlists.
 
 Open:
 
-- Run c09 misses setup by 13.9 ps at SS on the band stream of copy 3, from
-  its west port register to the register beside the copy, about 530 um of
-  repeated wire. The same path was the worst of c08 at +43.4 ps, so its
-  margin depends on where the repeaters land.
-- Run c09 has two repeater inputs over the 320 ps slew limit (389 and 337 ps)
-  and eight clock nets that the routed-wire clock trim created with the names
-  of cells. Those nets lost their parasitics, and yosys refused the netlist,
-  so sign-off's gate-level, equivalence, RTL, structure, crossing, power and
-  IR checks could not run on c09 (they passed on c08). The clock scripts now
-  name every new net apart from its buffer, the repair stage renames any net
-  that shares a cell's name before its route, repairs slew once more after
-  hold, and ends with a threshold swap on the extracted wires for paths under
-  10 ps of setup; none of this has reached sign-off yet.
+- The cluster's sign-off fails on routing, DRC and LVS in run w02. The
+  threshold-swap step at the end of the repair stage extracted the wires and
+  then wrote the database that the final stage reads, and a database written
+  after `extract_parasitics` loses the router's patches (38,206 router markers
+  in a 40 x 20 um box against 41 before). The step now writes only its swaps,
+  which a session without extraction applies (`flow/cluster/eco_apply.tcl`);
+  the clock cells are also held in place from the tree stage on, since the
+  route stage's legalization spread one delay chain and left its group 57 ps
+  late before the routed trim. Neither fix has run through the flow; the
+  next whole run from a clean checkout decides them. Cluster timing and
+  power above were judged on the damaged database.
 - The partition's ratio is 1.57:1 against about 1.4:1. The bump pitch fixes
   the array at 150 x 100 um and the channels at 12 um or less; the trade is
   tabulated in `doc/specification.rst` (Floorplan).
-- `make signoff` has not yet run whole from a clean checkout. Run w01 built
-  and signed off the partition that way; its cluster half has not finished.
-  The cluster of c09 was built by the same make targets from committed files,
-  from its clock tree stage on the placement of c08's flow.
+- `make signoff` has run whole from a clean checkout (run w02, 5 h 26 min)
+  and fails on the cluster's sign-off above and the listed outline ratio.
 - The cluster's timing views carry no OCV and one clock to output for each
   arc, so they read the ports better than flat timing (table in
   `doc/integration.rst`, Views).
