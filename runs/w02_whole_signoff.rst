@@ -157,7 +157,7 @@ The routed trim's lines::
    flow: clock trim 1: groups from 29.3 ps early to 55.3 ps late, 22 buffers swapped, 7 added or removed
    flow: clock trim 5: groups from 2.8 ps early to 11.2 ps late, 0 buffers swapped, 0 added or removed
 
-The second part is fixed after this run (commit after ``0720d80``): every
+The second part is fixed after this run (commit ``01146fb``): every
 cell that drives a clock net is held in place (FIRM) from the end of the
 tree stage, and the routed trim frees only the cells that it edits. That fix
 has not run yet.
