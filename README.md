@@ -117,6 +117,11 @@ Open:
 - The partition's ratio is 1.57:1 against about 1.4:1. The bump pitch fixes
   the array at 150 x 100 um and the channels at 12 um or less; the trade is
   tabulated in `doc/specification.rst` (Floorplan).
+- The cluster's taps arrive up to 310 ps before the partitions' internal
+  clock and are evened out by delay chains of up to 17 buffers. Their
+  unshared delay costs hold repair about 6,800 buffers over three stages in
+  w02. A trunk that feeds the partitions ahead of the taps would shorten the
+  chains; it is an architecture change and is not started.
 - `make signoff` has run whole from a clean checkout (run w02, 5 h 26 min)
   and fails on the cluster's sign-off above and the listed outline ratio.
 - The cluster's timing views carry no OCV and one clock to output for each
