@@ -180,3 +180,13 @@ dash means the stage did not produce the figure.
      - 25,104 M2 minimum-area markers
      - 5,018 (cluster)
      - ``w02_whole_signoff.rst``
+   * - w02a
+     - cluster
+     - the fixed swap step, final stage, GDS and sign-off's routing, DRC and LVS on w02's routed database
+     - +27.2 (cluster)
+     - 0
+     - 
+     - 
+     - 0 judged markers
+     - 
+     - ``w02a_eco_apply.rst``
