@@ -238,7 +238,7 @@ memories, which hold no live data when every partition is idle.
 
 ``make bist-netlist`` runs this procedure on the routed cluster netlist with
 the routed partition netlist in every copy and the memory model, without
-delays. On the netlists of runs c09 and p03 every memory passes. The test
+delays. On the netlists of run w03 every memory passes. The test
 holds ``bist_mode`` at every partition for 1,296 ``clk`` cycles and ends
 1,326 ``clk`` cycles (148 ``pclk`` cycles) after the ``BIST_START`` write
 begins, inside the 1,280 to 1,500 cycles that ``doc/interface.rst`` states.
@@ -586,5 +586,5 @@ Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. In ``shift``
 mode both are 1, ``clk`` runs at 100 MHz and the chains shift from ``scan_in``
 to ``scan_out``. Chains 0 to 7 are in the ``clk`` domain and run through chain
 ``k`` of every partition in turn and then the top's own flip-flops. Chain 8 is
-in the ``pclk`` domain. The scan shift simulation of the c09 netlist passes on
-all nine chains (4,380 to 4,404 flip-flops, and 83).
+in the ``pclk`` domain. The scan shift simulation of the w03 netlists passes on
+all nine chains (4,364 to 4,404 flip-flops, and 83).

@@ -190,3 +190,13 @@ dash means the stage did not produce the figure.
      - 0 judged markers
      - 
      - ``w02a_eco_apply.rst``
+   * - w03
+     - both
+     - whole ``make signoff``: SIGNOFF PASS at both levels; every own script passes but the listed outline ratio
+     - +21.7 (cluster)
+     - 0
+     - +2.5 (cluster)
+     - 0
+     - 0 judged markers
+     - 4,990 (cluster)
+     - ``w03_whole_signoff.rst``

@@ -11,7 +11,7 @@ gives software a register view over APB, with a March C- memory test over all
 
 ![The routed cluster](doc/images/cluster_layout.png)
 
-The routed cluster (run w02), 650 x 260 um. The eight partitions stand in four
+The routed cluster (run w03), 650 x 260 um. The eight partitions stand in four
 columns and two rows with their nine memories each on the west half, and the
 top's registers fill the strips and the 12 um channels between them. The
 partition's own picture is in `doc/images/partition_routed.png`.
@@ -19,20 +19,18 @@ partition's own picture is in `doc/images/partition_routed.png`.
 ## Status
 
 The RTL is frozen at commit `f77a9d2` (run record `runs/rtl_freeze.rst`).
-The design is **not signed off**.
 
-Run w02 is a whole `make signoff` from a fresh clone (commit `0720d80` for
-every cluster stage; `runs/w02_whole_signoff.rst`). The partition gives
-SIGNOFF PASS and passes every own check but the listed outline ratio. The
-cluster's layout, flat timing across the hierarchy, the port-register clock,
-the IR maps, scan shift and the memory test on the netlists all pass, but
-its sign-off fails on routing, DRC and LVS: the repair stage's last step
-wrote the final database from a session that had extracted the wires, and
-that database lost the router's patches (25,104 M2 minimum-area markers).
-The step is fixed in this commit (swaps applied in a session without
-extraction), as is a clock placement fault that the same run found; neither
-fix has run through the flow yet. Ten pending rows of run c09 that w02
-passed are removed. The figures below come from the runs named beside them
+Run w03 is a whole `make signoff` from a fresh clone (every layout stage on
+commit `be27637`, the cluster's sign-off with the pending list of `8383591`;
+`runs/w03_whole_signoff.rst`). Both levels give **SIGNOFF PASS**: the
+partition (27 checks) and the cluster (28 checks, with routing, DRC and LVS
+clean on the final database). Every project script passes except
+`make metrics-partition`, which fails on the listed outline ratio alone.
+The design is therefore signed off by `signoff` at both levels, with one
+listed miss against the specification's floorplan goal (below). The
+partition's release run (`signoff run --release`) gives SIGNOFF PASS with
+the lock compared; the cluster's release run had not ended when this
+commit was made. The figures below come from the runs named beside them
 (the benches from `f77a9d2`).
 
 ## Targets and results
@@ -43,22 +41,22 @@ passed are removed. The figures below come from the runs named beside them
 | Partition throughput, first to last result | 3,875 MACs / 1,000 cycles | 4,014 | partition bench, `+test=workload` |
 | Cluster latency, port to port, equal for all copies | 20 cycles | 17 for every copy | cluster bench, `+test=workload` |
 | Cluster throughput | 31,000 MACs / 1,000 cycles | 32,109 | cluster bench, `+test=workload` |
-| Partition setup, extracted, SS, func | 0 | +63.9 ps | w01 (p03 +61.3 ps) |
-| Partition hold, extracted, FF | 0 | +5.4 ps | w01 (p03 +6.3 ps) |
-| Partition static IR drop at 1.25 x the workload | 0.4% a rail | 0.272% VDD, 0.243% VSS | w01 (`make ir-maps-partition`) |
-| Partition power, workload window | | 25.3 mW (13.6 mW of it the memories in p03) | w01, p03 |
-| Cluster setup, extracted, SS, func | 0 | +27.2 ps (on the w02 database, whose routes lost their patches) | w02 |
-| Cluster hold, extracted | 0 | +3.5 ps (same database) | w02 |
-| Flat timing across the hierarchy, func and shift | setup and hold 0 | setup +27.2 ps SS; hold +17.1 ps SS, +5.6 ps FF | w02 (`make flat-timing`) |
-| Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 1.457% VDD, 1.410% VSS; copies within 0.138 mV | w02 (`make ir-maps-cluster`) |
-| Cluster power, workload window | | 223.3 mW (c08: 223.0 mW, 202.6 mW of it the eight partitions) | w02, c08 |
-| SLVT share of cells | at most 32% | partition 0% of 32,048, cluster 7.82% of 32,170 | w02 (`make metrics-*`) |
+| Partition setup, extracted, SS, func | 0 | +63.9 ps | w03 (equal in w01 and w02) |
+| Partition hold, extracted, FF | 0 | +5.4 ps | w03 |
+| Partition static IR drop at 1.25 x the workload | 0.4% a rail | 0.272% VDD, 0.243% VSS | w03 (`make ir-maps-partition`) |
+| Partition power, workload window | | 25.3 mW (13.6 mW of it the memories in p03) | w03, p03 |
+| Cluster setup, extracted, SS, func | 0 | +21.7 ps | w03 |
+| Cluster hold, extracted | 0 | +2.5 ps | w03 |
+| Flat timing across the hierarchy, func and shift | setup and hold 0 | setup +21.7 ps SS; hold +14.3 ps SS, +3.7 ps FF | w03 (`make flat-timing`) |
+| Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 1.457% VDD, 1.410% VSS; copies within 0.138 mV | w03 (`make ir-maps-cluster`) |
+| Cluster power, workload window | | 223.2 mW (202.3 mW of it the eight partitions at 25.29 mW each) | w03 |
+| SLVT share of cells | at most 32% | partition 0% of 32,048, cluster 7.85% of 31,872 | w03 (`make metrics-*`) |
 | Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) |
-| Partition starting utilization | 53% | 52.45% | w01 (`make metrics-partition`) |
-| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | w02 |
-| Channels between partitions | at most 12 um | 11.976 and 11.964 um | w02 (`make metrics-cluster`) |
-| Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 12.6 ps, east 12.9 ps, north 12.6 ps, pclk 2.5 ps; c08 35.0 ps | w02 (`make metrics-cluster`) |
-| Memory test on the final netlists | all 72 memories | all 72 pass, 1,326 `clk` and 148 `pclk` cycles from the start write | w02 (`make bist-netlist`) |
+| Partition starting utilization | 53% | 52.45% | w03 (`make metrics-partition`) |
+| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | w03 |
+| Channels between partitions | at most 12 um | 11.976 and 11.964 um | w03 (`make metrics-cluster`) |
+| Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 13.1 ps, east 7.9 ps, north 10.7 ps, pclk 2.2 ps; c08 35.0 ps | w03 (`make metrics-cluster`) |
+| Memory test on the final netlists | all 72 memories | all 72 pass, 1,326 `clk` and 148 `pclk` cycles from the start write | w03 (`make bist-netlist`) |
 | Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | Mutants, cluster | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
@@ -81,49 +79,46 @@ Closed:
   both modes;
 - the cluster through routing, repair and GDS with the top grid of 1.5 um M8
   and M9 straps every 5 um a net, and a whole `signoff run
-  signoff/cluster.toml` that gave SIGNOFF PASS on run c08 (29 checks passed,
+  signoff/cluster.toml` that gives SIGNOFF PASS (run w03: 28 checks passed,
   DRC with no class of marker beyond a stock block's);
+- one whole `make signoff` from a clean checkout (run w03, 5 h 41 min with
+  other runs beside it): SIGNOFF PASS at both levels and every project
+  script passing but the listed outline ratio;
 - hold and setup across the hierarchy, by a hold budget at the partition
   boundary in the cluster's repair (`doc/specification.rst`, Boundary hold
-  budget); `make flat-timing` passes in both modes at SS and FF (run w02);
+  budget); `make flat-timing` passes in both modes at SS and FF (run w03);
 - the clock at the cluster's port registers, by a balance of the taps, a
-  second trim on the legalized delay chains and a trim on the routed wires:
-  every group within 12.9 ps of the mean against 30 ps (run w02);
+  second trim on the legalized delay chains, clock cells held in place after
+  the tree stage and a trim on the routed wires: every group within 13.1 ps of the mean against 30 ps (run w03);
 - the memory test over APB on the routed netlists of both levels
   (`make bist-netlist`, with its stuck-bit bad case);
 - the landing checks (`make test`, 14 steps), which pass on a fresh clone of
-  `01146fb` with an empty home folder in 18 minutes;
+  `8383591` with an empty home folder in 28 minutes (beside the run w03);
 - the hand-off views with a manifest of run and commit (`make handoff`),
   each LEF and Liberty view loaded once;
 - the project's own checks, each seen to fail on its bad input: the four-state
-  reset check, the scan shift simulation at both levels (the w02 netlist: nine
+  reset check, the scan shift simulation at both levels (the w03 netlists: nine
   chains of 4,364 to 4,404 flops, and 83), flat timing across the hierarchy
   with the per-copy stage count, the layout metrics, the IR maps and the
   memory test on the netlists.
 
 Open:
 
-- The cluster's sign-off fails on routing, DRC and LVS in run w02. The
-  threshold-swap step at the end of the repair stage extracted the wires and
-  then wrote the database that the final stage reads, and a database written
-  after `extract_parasitics` loses the router's patches (38,206 router markers
-  in a 40 x 20 um box against 41 before). The step now writes only its swaps,
-  which a session without extraction applies (`flow/cluster/eco_apply.tcl`);
-  the clock cells are also held in place from the tree stage on, since the
-  route stage's legalization spread one delay chain and left its group 57 ps
-  late before the routed trim. Neither fix has run through the flow; the
-  next whole run from a clean checkout decides them. Cluster timing and
-  power above were judged on the damaged database.
 - The partition's ratio is 1.57:1 against about 1.4:1. The bump pitch fixes
   the array at 150 x 100 um and the channels at 12 um or less; the trade is
   tabulated in `doc/specification.rst` (Floorplan).
 - The cluster's taps arrive up to 310 ps before the partitions' internal
   clock and are evened out by delay chains of up to 17 buffers. Their
-  unshared delay costs hold repair about 6,800 buffers over three stages in
-  w02. A trunk that feeds the partitions ahead of the taps would shorten the
-  chains; it is an architecture change and is not started.
-- `make signoff` has run whole from a clean checkout (run w02, 5 h 26 min)
-  and fails on the cluster's sign-off above and the listed outline ratio.
+  unshared delay costs hold repair about 6,400 buffers over three stages in
+  w03 (3,198, 2,449 and 782). A trunk that feeds the partitions ahead of the
+  taps would shorten the chains; it is an architecture change and is not
+  started.
+- The routed clock trim aims at the median group, and a partition's group
+  without a delay chain cannot be made earlier: one group stayed 15.3 ps
+  late in w03 (`runs/w03_whole_signoff.rst`, The clock groups). Flat timing
+  and sign-off pass with it.
+- The cluster's release run (`signoff run signoff/cluster.toml --release`)
+  had not ended when this commit was made.
 - The cluster's timing views carry no OCV and one clock to output for each
   arc, so they read the ports better than flat timing (table in
   `doc/integration.rst`, Views).
