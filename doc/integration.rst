@@ -11,10 +11,10 @@ resets and test pins are on the north edge. The ports and registers are
 specified in ``doc/interface.rst``, and the design in
 ``doc/specification.rst``.
 
-Every figure below names the run that gave it. Runs c08 (cluster) and p03
-(partition) are the layouts that pass their sign-off runs. Run c09 rebuilt the
-cluster with the boundary hold budget and the clock trim, and does not yet
-pass (see Open items). ``runs/`` holds their records.
+Every figure below names the run that gave it. Run w03 is the whole
+``make signoff`` from a clean checkout whose layouts give SIGNOFF PASS at both
+levels. Figures named after earlier runs (c08, p03) have not been measured again on w03's
+layout, and ``runs/`` holds the record of each.
 Figures that rest on the memories' typical-only view or on the assumed memory
 power of 1.5 mW a macro are estimates.
 
@@ -119,7 +119,7 @@ Clock at the ports
 ``clk`` enters at the middle of the north edge. The cluster's timing views
 carry the insertion delay to the port registers, and the port budgets count
 from its mean. ``make metrics-cluster`` on the routed
-cluster of run c09 gives the late arrival at the slow corner, with the
+cluster of run w03 gives the late arrival at the slow corner, with the
 derates of the constraints:
 
 .. list-table::
@@ -134,29 +134,29 @@ derates of the constraints:
    * - west streams
      - ``clk``
      - 1,056
-     - 523.9 to 539.1 ps
-     - 531.5 ps
-     - 14.4 ps
+     - 519.0 to 541.2 ps
+     - 530.1 ps
+     - 13.1 ps
    * - east results
      - ``clk``
      - 520
-     - 501.0 to 512.4 ps
-     - 506.9 ps
-     - 23.7 ps
+     - 528.9 to 540.0 ps
+     - 535.3 ps
+     - 7.9 ps
    * - north edge
      - ``clk``
      - 433
-     - 501.8 to 540.6 ps
-     - 529.7 ps
-     - 22.8 ps
+     - 521.4 to 541.2 ps
+     - 533.0 ps
+     - 10.7 ps
    * - north edge, APB
      - ``pclk``
      - 83
-     - 89.2 to 93.1 ps
-     - 91.2 ps
-     - 2.0 ps
+     - 87.5 to 91.8 ps
+     - 89.5 ps
+     - 2.2 ps
 
-The mean of all ``clk`` port registers is 524.7 ps in this count (520.7 ps
+The mean of all ``clk`` port registers is 532.1 ps in this count (520.7 ps
 in c08, where the east registers stood 35.0 ps from it). The clock check of
 the c08 sign-off run reads the mean arrival at the port registers as
 487.8 ps at SS, 356.3 ps at TT and 282.3 ps at FF for ``clk``, and 83.9, 60.7
@@ -388,10 +388,10 @@ drop at other phases along a row is tabulated under Floorplan in
 Open items
 ----------
 
-The partition passes its sign-off run (p03). The cluster passed its own in
-run c08, and run c09 fixed the hold across the hierarchy and the clock at the
-port registers but misses sign-off on the items below, so the design is not
-signed off. Each stands in ``signoff/pending``.
+Run w03, a whole ``make signoff`` from a clean checkout, gives SIGNOFF PASS
+at both levels, and ``make flat-timing``, the scan shift simulations, the
+memory test on the netlists, the IR maps and the cluster's metrics pass. One
+listed miss remains, in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -399,21 +399,6 @@ signed off. Each stands in ``signoff/pending``.
    * - Check
      - Figure
      - Run
-   * - cluster setup (sign-off and ``make flat-timing``)
-     - -13.9 ps at SS on one endpoint, the band stream of copy 3 from its west
-       port register to the register beside the copy, about 530 um of repeated
-       wire. The same path was +43.4 ps in c08.
-     - c09
-   * - cluster slew
-     - two repeater inputs on long stream wires at 389 and 337 ps against
-       320 ps
-     - c09
-   * - cluster parasitics, and every check that reads the netlist
-     - eight clock nets named like cells, left by the clock trim, without
-       parasitics and refused by yosys, so the gate-level, equivalence, RTL,
-       structure, crossing, power and IR checks could not run (all passed on
-       c08)
-     - c09
    * - partition outline ratio (``make metrics-partition``)
      - 1.568:1 (138.024 x 88.020 um) against about 1.4:1. The bump period fixes
        the pitch at 150 x 100 um and the channels may be at most 12 um wide.

@@ -321,3 +321,21 @@ What stays open
   both listed in the README.
 
 
+
+Hand-off
+--------
+
+``HANDOFF_RUN=w03 make handoff`` in the run's clone, fast-forwarded to
+``feef33f`` (which changes only records, the README, pictures and the
+integration notes; the build stages found their inputs unchanged and did not
+run again)::
+
+   handoff: 26 files of run w03, commit feef33fcb43c (clean tree), listed in build/handoff/MANIFEST
+   load_check: PASS build/handoff/cluster/spmv_cluster.lef: macro spmv_cluster, 650.00 x 260.00 um, 1683 pins, 15 obstructions, 0 warnings
+   load_check: PASS build/handoff/cluster/spmv_cluster_slow.lib: cell spmv_cluster_slow/spmv_cluster, 1696 pins, 2775 timing arc sets, 0 warnings
+   load_check: PASS build/handoff/partition/spmv_partition.lef: macro spmv_partition, 138.02 x 88.02 um, 314 pins, 10 obstructions, 0 warnings
+   load_check: PASS all 8 views loaded
+
+The manifest's commit is the checkout at collection; the layouts were built
+on ``be27637``, as above. The port-arc table of ``doc/integration.rst``
+(Views) still compares run c08's views and was not made again on w03's.
