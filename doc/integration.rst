@@ -249,7 +249,7 @@ test then reports memory 48 alone.
 Power
 -----
 
-The cluster draws 223.0 mW at the peak workload (run c08, sign-off power of
+The cluster draws 223.2 mW at the peak workload (run w03, sign-off power of
 the final netlist at TT, ``clk`` at 1.111 ns, counted over the steady window of
 ``+test=workload`` from 20,643 to 49,335 ns). The workload is a 27-diagonal band
 with random data, with every partition streaming and refill active.
@@ -260,24 +260,25 @@ with random data, with every partition streaming and refill active.
    * - Part
      - Power
      - Run
-   * - eight partitions, 25.33 mW each
-     - 202.7 mW
-     - p03
+   * - eight partitions, 25.29 mW each
+     - 202.3 mW
+     - w03
    * - of which the memories, 13.57 mW in each partition (estimate)
      - 108.5 mW
      - p03
-   * - top's own cells (clock tree 5.6 mW)
-     - 20.4 mW
-     - c08
+   * - top's own cells (the cluster less its partitions; clock tree 5.6 mW
+       in c08)
+     - 20.9 mW
+     - w03
    * - cluster
-     - 223.0 mW
-     - c08
+     - 223.2 mW
+     - w03
 
 The memory power is the specification's assumed 1.5 mW a macro, because the
 kit's view of the memory has only placeholder power tables, so the partition
 and cluster figures are estimates. Activity comes from a run without cell delays, so
 glitch power is left out. The grid is sized for 1.25 times this power,
-278.8 mW.
+279.0 mW.
 
 Layers and supply
 -----------------
@@ -290,9 +291,9 @@ inside its outline.
 
 The top grid has M7 straps of 0.544 um every 10 um a net, and M8 and M9 straps
 of 1.5 um every 5 um a net, with the two nets interleaved. Current enters only
-at the bumps. The static drop at the workload's power is 1.458% on VDD and
-1.412% on VSS in the top (run c08) and 0.313% and 0.256% inside a partition
-(run p03), 1.77% in all against 3% / 1.25 = 2.4%.
+at the bumps. The static drop at the workload's power is 1.457%
+on VDD and 1.410% on VSS in the top and 0.272% and 0.243% inside a partition
+(run w03), 1.73% in all against 3% / 1.25 = 2.4%.
 
 Bump plan
 ---------
