@@ -307,8 +307,10 @@ Cluster release run
 
 ``signoff run signoff/cluster.toml --release -j 4`` from the project's own
 work tree, with ``build`` linked to this run's build folder, started at
-04:31 under ``nice`` beside the whole run's sign-off. It had not ended when
-this record was written; its verdict is recorded when it ends.
+04:31 under ``nice`` beside the whole run's sign-off. By 05:47 it had passed
+25 checks, lock, gatesim and IR among them, and none had failed; DRC, routing
+and mutants were still running. It was then stopped unfinished, so it gave
+no verdict and must run again.
 
 What stays open
 ---------------

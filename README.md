@@ -29,8 +29,8 @@ clean on the final database). Every project script passes except
 The design is therefore signed off by `signoff` at both levels, with one
 listed miss against the specification's floorplan goal (below). The
 partition's release run (`signoff run --release`) gives SIGNOFF PASS with
-the lock compared; the cluster's release run had not ended when this
-commit was made. The figures below come from the runs named beside them
+the lock compared; the cluster's release run was stopped before it ended
+and gives no verdict yet. The figures below come from the runs named beside them
 (the benches from `f77a9d2`).
 
 ## Targets and results
@@ -118,7 +118,8 @@ Open:
   late in w03 (`runs/w03_whole_signoff.rst`, The clock groups). Flat timing
   and sign-off pass with it.
 - The cluster's release run (`signoff run signoff/cluster.toml --release`)
-  had not ended when this commit was made.
+  was stopped unfinished (25 checks passed, none failed; DRC, routing and
+  mutants not ended) and gives no verdict yet.
 - The cluster's timing views carry no OCV and one clock to output for each
   arc, so they read the ports better than flat timing (table in
   `doc/integration.rst`, Views).
