@@ -97,7 +97,8 @@ Latency, senders and the consumer
 Port to port, the last beat of a row group leaves the east edge exactly 17
 cycles after the group's last band word was on ``band_valid`` at the west edge.
 The figure is the same for every group and every one of the eight copies (run
-c08, ``+test=workload``, smallest and largest latency both 17 cycles), against
+w03, sign-off's ``+test=workload`` bench, smallest and largest latency both 17
+cycles), against
 the bound of 20. The vector unit downstream can therefore schedule each result
 slot on a fixed latency. The cluster adds two register stages to each
 direction of every stream, the same for every copy, and the partition adds 13.
@@ -158,10 +159,12 @@ derates of the constraints:
 
 The mean of all ``clk`` port registers is 532.1 ps in this count (520.7 ps
 in c08, where the east registers stood 35.0 ps from it). The clock check of
-the c08 sign-off run reads the mean arrival at the port registers as
-487.8 ps at SS, 356.3 ps at TT and 282.3 ps at FF for ``clk``, and 83.9, 60.7
-and 48.2 ps for ``pclk``, with the farthest ``clk`` port register 34.8 ps from
-the mean at SS. Use these figures to balance the chip's clock to the senders'
+the w03 sign-off run, which counts 1,961 ``clk`` and 83 ``pclk`` port
+registers, reads the mean arrival as 496.0 ps at SS, 369.5 ps at TT and
+297.9 ps at FF for ``clk``, and 81.8, 59.1 and 47.0 ps for ``pclk``. The
+farthest ``clk`` port register is 12.3 ps from the mean at SS, 17.5 ps at TT
+and 24.9 ps at FF, and the farthest ``pclk`` one 1.9 to 2.1 ps.
+Use these figures to balance the chip's clock to the senders'
 and the consumer's registers against the cluster's.
 
 Hold at the boundaries
@@ -263,11 +266,11 @@ with random data, with every partition streaming and refill active.
    * - eight partitions, 25.29 mW each
      - 202.3 mW
      - w03
-   * - of which the memories, 13.57 mW in each partition (estimate)
-     - 108.5 mW
-     - p03
-   * - top's own cells (the cluster less its partitions; clock tree 5.6 mW
-       in c08)
+   * - of which the memories, 13.58 mW in each partition (estimate)
+     - 108.6 mW
+     - w03
+   * - top's own cells (the cluster less its partitions), of which the
+       clock tree draws 5.9 mW
      - 20.9 mW
      - w03
    * - cluster
@@ -298,7 +301,7 @@ on VDD and 1.410% on VSS in the top and 0.272% and 0.243% inside a partition
 Bump plan
 ---------
 
-Supply enters only from the chip's bump array, and the IR figure of run c08
+Supply enters only from the chip's bump array, and the IR figure of run w03
 assumes the following array over the cluster. Positions are from the cluster's
 origin, its lower left corner, with the cluster placed R0.
 
@@ -336,7 +339,7 @@ lies inside the outline, so the chip's array must continue across the
 cluster's edges without a gap. Each partition stands under six bumps: VDD at
 19 um and VSS at 69 um above its lower edge, at 19, 69 and 119 um from its left
 edge. All eight copies therefore see the same bumps and the same drop, within
-0.13 mV (run c08).
+0.138 mV on VDD and 0.098 mV on VSS (run w03).
 
 ``flow/cluster/bumps.tcl`` (``make cluster-sources``) derives the array from the
 floorplan and writes ``signoff/cluster_sources.toml`` and a bump map. It fails
@@ -351,10 +354,11 @@ y axis keeps the plan, because the columns are symmetric about the cluster's
 middle. A cluster mirrored about the x axis sees VDD and VSS swapped unless
 its origin is moved to 50 mod 100 um in y.
 
-The drop was also computed with the bump array moved. Runs c08-swap and
-c08-half are sign-off's IR check alone (``signoff run --only ir``) on the
-c08 database at the same power, with the feed points drawn again under each
-pad of the moved array in the same way:
+The drop was also computed with the bump array moved. Each case is
+sign-off's IR check alone at the same power, with the feed points drawn again
+under each pad of the moved array in the same way. ``make cluster-ir-moved``
+runs it on the routed cluster (``BUMPS_MOVE_X`` and ``BUMPS_MOVE_Y`` in um, one
+row in y by default):
 
 .. list-table::
    :header-rows: 1
@@ -365,20 +369,20 @@ pad of the moved array in the same way:
      - Worst copy, VDD and VSS
      - Run
    * - as planned
-     - 1.458% (10.20 mV)
-     - 1.412% (9.88 mV)
-     - u_part0, 1.458% and 1.412%
-     - c08
+     - 1.457% (10.20 mV)
+     - 1.410% (9.87 mV)
+     - u_part0 and u_part4
+     - w03
    * - moved 50 um in y (VDD and VSS swapped)
-     - 1.511% (10.58 mV)
+     - 1.510% (10.57 mV)
      - 1.464% (10.25 mV)
-     - u_part1, 1.511%, and u_part0, 1.464%
-     - c08-swap
+     - u_part1 and u_part0
+     - w03-swap
    * - moved 25 um in x (half a pitch)
      - 1.744% (12.21 mV)
      - 1.717% (12.02 mV)
-     - u_part0, 1.744%, and u_part2, 1.717%
-     - c08-half
+     - u_part0 and u_part2
+     - c08-half, on the layout of run c08
 
 Every copy stays within 0.03% of the worst copy in each case. A cluster that
 sits half a pitch off the columns would still meet the top's share of 2.0%,
@@ -447,7 +451,7 @@ one does not load.
 The cluster's timing views leave out paths inside the partitions, and each
 arc holds one delay, written without the 5% OCV. Setup and hold at the ports
 therefore read better through the views than in flat timing, and the early
-clock to output reads later. The table compares a few port arcs of the c08
+clock to output reads later. The table compares a few port arcs of the w03
 views with flat timing of the same layout (``scripts/handoff/port_arcs.py``).
 Negative setup and positive hold figures are the requirement at the port.
 
@@ -461,104 +465,104 @@ Negative setup and positive hold figures are the requirement at the port.
      - Flat less view
    * - clk to res_data[0], early
      - SS
-     - 660.4
-     - 594.5
-     - -65.9
+     - 604.6
+     - 543.0
+     - -61.6
    * - clk to res_data[0], late
      - SS
-     - 665.3
-     - 684.3
-     - +19.0
+     - 610.5
+     - 626.7
+     - +16.2
    * - clk to res_data[511], early
      - SS
-     - 584.9
-     - 521.7
-     - -63.2
+     - 628.1
+     - 563.8
+     - -64.3
    * - clk to res_data[511], late
      - SS
-     - 590.5
-     - 605.3
-     - +14.8
+     - 633.5
+     - 650.5
+     - +17.0
    * - band_data[0] setup to clk
      - SS
-     - -150.4
-     - -114.4
-     - +36.0
+     - -167.8
+     - -131.2
+     - +36.6
    * - band_data[0] hold to clk
      - SS
-     - 231.0
-     - 265.6
-     - +34.6
+     - 248.4
+     - 283.5
+     - +35.1
    * - vec_data[511] setup to clk
      - SS
-     - -113.7
-     - -76.0
-     - +37.7
+     - -240.2
+     - -207.7
+     - +32.5
    * - vec_data[511] hold to clk
      - SS
-     - 196.5
-     - 232.7
-     - +36.2
+     - 294.2
+     - 326.4
+     - +32.2
    * - pclk to prdata[0], early
      - SS
-     - 222.6
-     - 190.3
-     - -32.3
+     - 212.4
+     - 181.1
+     - -31.3
    * - pclk to prdata[0], late
      - SS
-     - 234.7
-     - 232.3
-     - -2.4
+     - 223.3
+     - 220.6
+     - -2.7
    * - clk to res_data[0], early
      - FF
-     - 376.7
-     - 342.0
-     - -34.7
+     - 360.4
+     - 326.8
+     - -33.6
    * - clk to res_data[0], late
      - FF
-     - 378.8
-     - 391.2
-     - +12.4
+     - 360.7
+     - 372.1
+     - +11.4
    * - clk to res_data[511], early
      - FF
-     - 359.2
-     - 323.8
-     - -35.4
+     - 381.6
+     - 345.3
+     - -36.3
    * - clk to res_data[511], late
      - FF
-     - 360.0
-     - 371.2
-     - +11.2
+     - 382.4
+     - 394.7
+     - +12.3
    * - band_data[0] setup to clk
      - FF
-     - -143.8
-     - -123.5
-     - +20.3
+     - -160.7
+     - -139.7
+     - +21.0
    * - band_data[0] hold to clk
      - FF
-     - 172.4
-     - 192.8
-     - +20.4
+     - 189.4
+     - 210.5
+     - +21.1
    * - vec_data[511] setup to clk
      - FF
-     - -136.0
-     - -114.3
-     - +21.7
+     - -196.3
+     - -177.0
+     - +19.3
    * - vec_data[511] hold to clk
      - FF
-     - 166.1
-     - 187.8
-     - +21.7
+     - 224.9
+     - 244.9
+     - +20.0
    * - pclk to prdata[0], early
      - FF
-     - 123.9
-     - 106.7
-     - -17.2
+     - 118.3
+     - 101.7
+     - -16.6
    * - pclk to prdata[0], late
      - FF
-     - 124.0
-     - 124.0
-     - +0.0
+     - 118.5
+     - 118.4
+     - -0.1
 
 Time the cluster flat for sign-off: link ``spmv_partition.v`` into every copy
 and read its SPEF once per copy, as ``make flat-timing`` does. If you time it

@@ -200,3 +200,13 @@ dash means the stage did not produce the figure.
      - 0 judged markers
      - 4,990 (cluster)
      - ``w03_whole_signoff.rst``
+   * - w03-swap
+     - cluster
+     - sign-off IR check alone on w03, bump array one row off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``w03_bump_swap.rst``

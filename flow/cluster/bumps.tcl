@@ -22,6 +22,16 @@ file mkdir $::env(BUMPS_OUT)
 # part inside the outline, since the bump holds its rail at the supply.
 lassign [cluster::partition_size] part_width part_height
 lassign [cluster::bump_phase $part_width $part_height] phase_x phase_y
+
+# Move the array when asked
+# BUMPS_MOVE_X and BUMPS_MOVE_Y (um) give the drop of a chip array that is
+# off the plan. Sign-off's own feed points come from the unmoved array.
+foreach {axis name} {x BUMPS_MOVE_X y BUMPS_MOVE_Y} {
+  if {[info exists ::env($name)] && $::env($name) != 0} {
+    set phase_$axis [expr {[set phase_$axis] + $::env($name)}]
+    puts "bumps: array moved by $::env($name) um in $axis"
+  }
+}
 set pitch $cluster::bump_pitch
 set pad [expr {$cluster::bump_pad / 2.0}]
 set bumps {}
@@ -39,7 +49,7 @@ for {set x $phase_x} {$x < $die_width + $pad} {set x [expr {$x + $pitch}]} {
 }
 puts [format "bumps: %d bumps at %.0f um pitch, pad %.0f um" [llength $bumps] $pitch $cluster::bump_pad]
 puts [format "bumps: phase at the origin: columns at x = %.1f mod %.0f, VDD rows at y = %.1f mod %.0f, VSS rows at y = %.1f mod %.0f" \
-  $phase_x $pitch $phase_y [expr {2 * $pitch}] [expr {fmod($phase_y + $pitch, 2 * $pitch)}] [expr {2 * $pitch}]]
+  $phase_x $pitch [expr {fmod($phase_y, 2 * $pitch)}] [expr {2 * $pitch}] [expr {fmod($phase_y + $pitch, 2 * $pitch)}] [expr {2 * $pitch}]]
 
 # Compare the bumps that each copy sees
 # Copies snap to the track grid, so positions agree to within a micron.

@@ -13,7 +13,7 @@ CLUSTER_PARTITION_HEIGHT ?= 96
 CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
 .PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
-        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-bumps cluster-sources \
+        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-bumps cluster-sources cluster-ir-moved \
         cluster-check cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad \
         cluster-picture
 
@@ -160,6 +160,23 @@ cluster-sources: cluster-bumps
 	  echo "cluster-sources: signoff/cluster_sources.toml differs from $(CLUSTER_WORK)/bumps/power_sources.toml;"; \
 	  echo "  copy it over and commit it with the floorplan change"; exit 1; \
 	fi
+
+# Drop with the bump array moved
+# Sign-off's IR check alone, on the routed cluster, with feed points drawn
+# under an array moved by BUMPS_MOVE_X and BUMPS_MOVE_Y (um). By default the
+# array moves one row, so VDD and VSS trade places. Not part of make signoff.
+BUMPS_MOVE_X ?= 0
+BUMPS_MOVE_Y ?= 50
+CLUSTER_MOVED = $(CLUSTER_WORK)/bumps_moved_x$(BUMPS_MOVE_X)_y$(BUMPS_MOVE_Y)
+
+cluster-ir-moved: cluster-floorplan
+	BUMPS_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb BUMPS_OUT=$(CLUSTER_MOVED) \
+	  BUMPS_MOVE_X=$(BUMPS_MOVE_X) BUMPS_MOVE_Y=$(BUMPS_MOVE_Y) \
+	  openroad -no_init -exit flow/cluster/bumps.tcl
+	sed 's|"signoff/cluster_sources.toml"|"$(CLUSTER_MOVED)/power_sources.toml"|' signoff/cluster.toml \
+	  > $(CLUSTER_MOVED)/cluster.toml
+	grep -q '$(CLUSTER_MOVED)/power_sources.toml' $(CLUSTER_MOVED)/cluster.toml
+	$(SIGNOFF) run $(CLUSTER_MOVED)/cluster.toml --only ir -j 2 --out $(CLUSTER_MOVED)/signoff
 
 # Floorplan and scan targets on the placed database
 # CHECK_FAULT=pin (or orientation, halo, channel, chain) plants a fault to

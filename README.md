@@ -26,12 +26,11 @@ commit `be27637`, the cluster's sign-off with the pending list of `8383591`;
 partition (27 checks) and the cluster (28 checks, with routing, DRC and LVS
 clean on the final database). Every project script passes except
 `make metrics-partition`, which fails on the listed outline ratio alone.
-The design is therefore signed off by `signoff` at both levels, with one
-listed miss against the specification's floorplan goal (below). The
-partition's release run (`signoff run --release`) gives SIGNOFF PASS with
-the lock compared; the cluster's release run was stopped before it ended
-and gives no verdict yet. The figures below come from the runs named beside them
-(the benches from `f77a9d2`).
+Because a script fails, the design is **not signed off**: one target of the
+specification's floorplan, the partition's outline ratio, stays open and
+listed in `signoff/pending`. Release 1.0 (below) hands the design off from
+these layouts with that miss stated. The figures below come from the runs
+named beside them (the benches from `f77a9d2`).
 
 ## Targets and results
 
