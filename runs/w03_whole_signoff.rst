@@ -340,4 +340,7 @@ run again)::
 
 The manifest's commit is the checkout at collection; the layouts were built
 on ``be27637``, as above. The port-arc table of ``doc/integration.rst``
-(Views) still compares run c08's views and was not made again on w03's.
+(Views) was made again on these views and w03's flat netlists
+(``scripts/handoff/port_arcs.py --threads 3``). The largest differences are
+-64.3 ps on the early clock to output and +36.6 ps on an input's setup, both
+at SS, against -65.9 and +37.7 ps on c08's views.
