@@ -210,3 +210,13 @@ dash means the stage did not produce the figure.
      - 
      - 
      - ``w03_bump_swap.rst``
+   * - w03-release
+     - both
+     - ``signoff run --release`` on w03's build: SIGNOFF PASS, partition 29 and cluster 30 checks
+     - +21.7 (cluster)
+     - 0
+     - +2.5 (cluster)
+     - 0
+     - 0 judged markers
+     - 4,990 (cluster)
+     - ``w03_whole_signoff.rst``

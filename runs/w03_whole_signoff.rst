@@ -143,6 +143,14 @@ a clone outside the work tree has no lock to compare. The second ran from
    SIGNOFF PASS partition: 29 passed; not applicable: frozen, antenna,
      rebuilt, levels, faults
 
+A third partition release run, from the work tree at ``30fd414`` on the same
+build folder with three threads (06:36 to 06:56 UTC), gave the same verdict
+with the same figures::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The clock groups
 ----------------
 
@@ -305,12 +313,34 @@ written by ``scripts/ir_maps`` in this run.
 Cluster release run
 -------------------
 
-``signoff run signoff/cluster.toml --release -j 4`` from the project's own
-work tree, with ``build`` linked to this run's build folder, started at
-04:31 under ``nice`` beside the whole run's sign-off. By 05:47 it had passed
-25 checks, lock, gatesim and IR among them, and none had failed; DRC, routing
-and mutants were still running. It was then stopped unfinished, so it gave
-no verdict and must run again.
+A first ``signoff run signoff/cluster.toml --release -j 4`` from the
+project's own work tree, with ``build`` linked to this run's build folder,
+started at 04:31 under ``nice`` beside the whole run's sign-off. By 05:47 it
+had passed 25 checks and none had failed, with DRC, routing and mutants still
+running. It was then stopped unfinished and gave no verdict.
+
+The second ran alone, ``signoff run signoff/cluster.toml --release -j 11``
+from the work tree at ``b30d37f`` on the same build folder, from 06:01 to
+06:48 UTC (46 minutes)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 593 s
+   PASS  gatesim      14 of 14 items passed, 1411 s
+   PASS  routing      6 of 6 items passed, 1838 s
+   PASS  ir           2 of 2 items passed, 1918 s
+   PASS  mutants      2 of 2 items passed, 2219 s
+   PASS  drc          3 of 3 items passed, 2772 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... power_mw=223.22 period_ns=1.111 setup_slack_ns=0.021702
+     hold_slack_ns=0.002525 timed_endpoints=25922
+   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A release run also compares the limits with the locked ones (``lock``) and
+every figure with ``runs/signoff.csv`` (``record``). Both release runs read
+this run's build folder, so their verdicts rest on the same layouts as the
+sign-off runs above.
 
 What stays open
 ---------------

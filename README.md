@@ -26,11 +26,46 @@ commit `be27637`, the cluster's sign-off with the pending list of `8383591`;
 partition (27 checks) and the cluster (28 checks, with routing, DRC and LVS
 clean on the final database). Every project script passes except
 `make metrics-partition`, which fails on the listed outline ratio alone.
-Because a script fails, the design is **not signed off**: one target of the
+The release runs (`signoff run --release`) give SIGNOFF PASS at both levels
+with the lock compared. Because a script fails, the design is **not signed off**: one target of the
 specification's floorplan, the partition's outline ratio, stays open and
 listed in `signoff/pending`. Release 1.0 (below) hands the design off from
 these layouts with that miss stated. The figures below come from the runs
 named beside them (the benches from `f77a9d2`).
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. Its layouts are those of run w03 (built on
+`be27637`), and its hand-off views are the 26 files that
+`HANDOFF_RUN=w03 make handoff` collected with their manifest (commit
+`feef33f`); every LEF and Liberty view in it loads. The design is **not signed
+off**, because the partition's outline ratio misses the specification's
+floorplan goal. Every other target in the table below is met.
+
+| Item | Verdict | Run |
+|---|---|---|
+| `signoff run signoff/partition.toml` | SIGNOFF PASS, 27 checks | w03 |
+| `signoff run signoff/partition.toml --release` | SIGNOFF PASS, 29 checks, lock compared | w03-release, on `30fd414` |
+| `signoff run signoff/cluster.toml` | SIGNOFF PASS, 28 checks | w03 |
+| `signoff run signoff/cluster.toml --release` | SIGNOFF PASS, 30 checks, lock compared | w03-release, on `b30d37f` |
+| `make flat-timing`, scan shift, `make xcheck`, `make bist-netlist` and its bad case, IR maps, `make metrics-cluster` | pass | w03 |
+| `make metrics-partition` | FAIL on the outline ratio alone | w03 |
+
+What stays open, with its figure and cause:
+
+- The partition's outline is 138.024 x 88.020 um, 1.568:1 against about
+  1.4:1 (run p01, the same outline in w03). The 50 um bump period fixes the
+  partition pitch at 150 x 100 um and the channels at 12 um or less, and a
+  1.4:1 outline inside that pitch leaves 1.7 um between the rows. The trade is
+  tabulated in `doc/specification.rst` (Floorplan).
+- The cluster's clock taps arrive up to 310 ps before the partitions'
+  internal clock, and delay chains of up to 17 buffers even them out. Their
+  unshared delay costs hold repair 3,198, 2,449 and 782 buffers in the three
+  repair stages of w03. A trunk that feeds the partitions ahead of the taps
+  would shorten the chains, and is an architecture change that is not started.
+- The routed clock trim aims at the median group, and a group without a delay
+  chain cannot be made earlier, so one group stays 15.3 ps late in w03. Flat
+  timing and both sign-off runs pass with it.
 
 ## Targets and results
 
@@ -95,6 +130,8 @@ Closed:
   `8383591` with an empty home folder in 28 minutes (beside the run w03);
 - the hand-off views with a manifest of run and commit (`make handoff`),
   each LEF and Liberty view loaded once;
+- the release runs (`signoff run --release`) at both levels, SIGNOFF PASS
+  with the lock compared (run w03-release);
 - the project's own checks, each seen to fail on its bad input: the four-state
   reset check, the scan shift simulation at both levels (the w03 netlists: nine
   chains of 4,364 to 4,404 flops, and 83), flat timing across the hierarchy
@@ -116,9 +153,6 @@ Open:
   without a delay chain cannot be made earlier: one group stayed 15.3 ps
   late in w03 (`runs/w03_whole_signoff.rst`, The clock groups). Flat timing
   and sign-off pass with it.
-- The cluster's release run (`signoff run signoff/cluster.toml --release`)
-  was stopped unfinished (25 checks passed, none failed; DRC, routing and
-  mutants not ended) and gives no verdict yet.
 - The cluster's timing views carry no OCV and one clock to output for each
   arc, so they read the ports better than flat timing (table in
   `doc/integration.rst`, Views).
