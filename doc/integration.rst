@@ -379,10 +379,10 @@ row in y by default):
      - u_part1 and u_part0
      - w03-swap
    * - moved 25 um in x (half a pitch)
-     - 1.744% (12.21 mV)
-     - 1.717% (12.02 mV)
+     - 1.743% (12.20 mV)
+     - 1.715% (12.01 mV)
      - u_part0 and u_part2
-     - c08-half, on the layout of run c08
+     - w03-half
 
 Every copy stays within 0.03% of the worst copy in each case. A cluster that
 sits half a pitch off the columns would still meet the top's share of 2.0%,

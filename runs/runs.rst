@@ -200,16 +200,16 @@ dash means the stage did not produce the figure.
      - 0 judged markers
      - 4,990 (cluster)
      - ``w03_whole_signoff.rst``
-   * - w03-swap
+   * - w03-swap, w03-half
      - cluster
-     - sign-off IR check alone on w03, bump array one row off
+     - sign-off IR check alone on w03, bump array one row off and half a pitch off
      - 
      - 
      - 
      - 
      - 
      - 
-     - ``w03_bump_swap.rst``
+     - ``w03_bump_moved.rst``
    * - w03-release
      - both
      - ``signoff run --release`` on w03's build: SIGNOFF PASS, partition 29 and cluster 30 checks

@@ -182,6 +182,7 @@ else is fetched.
 | `make flat-timing` | timing across the hierarchy at SS and FF in both modes, and the stage count of each copy |
 | `make metrics-partition`, `make metrics-cluster` | SLVT share, utilization, outline, channels and port register clocks |
 | `make ir-maps-partition`, `make ir-maps-cluster` | static IR maps of both nets from a sign-off run |
+| `make cluster-ir-moved` | sign-off's IR check on the routed cluster with the bump array moved (`BUMPS_MOVE_X`, `BUMPS_MOVE_Y` in um) |
 
 `build/` holds every generated file, and every stage rebuilds when the content
 of its inputs changes. Link `build` to a folder of your choice before the first
