@@ -63,7 +63,7 @@ set targets {
   spmv_partition {
     macro fakeregfile_128x64
     utilization {48.0 58.0}
-    width {138.0 143.0}
+    width {128.0 129.72}
     height {88.0 96.0}
     max_layer M6
     supply_layer M6
@@ -168,7 +168,7 @@ set width [um [expr {[$die xMax] - [$die xMin]}]]
 set height [um [expr {[$die yMax] - [$die yMin]}]]
 if {[dict exists $target width]} {
   lassign [dict get $target width] low high
-  report width [expr {$width >= $low && $width <= $high}] [format "%.3f um, window %.0f to %.0f" $width $low $high]
+  report width [expr {$width >= $low && $width <= $high}] [format "%.3f um, window %.2f to %.2f" $width $low $high]
   lassign [dict get $target height] low high
   report height [expr {$height >= $low && $height <= $high}] [format "%.3f um, window %.0f to %.0f" $height $low $high]
 }

@@ -8,14 +8,12 @@ set die_height [::flow::um [$die yMax]]
 # Find the memory rows
 set south_top 0.0
 set north_bottom $die_height
-set north_end 0.0
 foreach inst [::flow::instances_of $::partition::memory_master] {
     set box [$inst getBBox]
     if {[::flow::um [$box yMin]] < $die_height / 2} {
         set south_top [expr {max($south_top, [::flow::um [$box yMax]])}]
     } else {
         set north_bottom [expr {min($north_bottom, [::flow::um [$box yMin]])}]
-        set north_end [expr {max($north_end, [::flow::um [$box xMax]])}]
     }
 }
 
@@ -35,23 +33,27 @@ set results [concat [::flow::ports res_valid] [::flow::ports res_data*]]
 ::flow::place_edge_pins $results M4 right [list $low $high]
 
 # North control
-# The north row of memories covers the west of the north edge, so control
-# pins start east of it. clk takes the middle of the edge.
+# clk takes the middle of the edge. The north row of memories reaches almost
+# to the middle, so the memory test, register and scan groups follow it east,
+# each over a share of the edge in proportion to its pins.
 set core [$block getCoreArea]
 set straps [::partition::straps M5 [::flow::um [$core xMin]] [::flow::um [$core xMax]]]
 set clock_x [expr {$die_width / 2}]
+::flow::place_edge_pins [::flow::ports clk] M5 top [list [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]] $straps
 set bist [concat [::flow::ports bist_mode] [::flow::ports bist_read] [::flow::ports bist_write] \
                  [::flow::ports bist_addr*] [::flow::ports bist_data] [::flow::ports bist_fail*]]
-::flow::place_edge_pins $bist M5 top [list [expr {$north_end + 1.0}] [expr {$clock_x - 1.0}]] $straps
-::flow::place_edge_pins [::flow::ports clk] M5 top [list [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]] $straps
 set control [concat [::flow::ports rst_n] [::flow::ports cfg_valid] [::flow::ports cfg_write] \
                     [::flow::ports cfg_addr*] [::flow::ports cfg_wdata*] [::flow::ports cfg_done] \
                     [::flow::ports cfg_error] [::flow::ports cfg_rdata*] [::flow::ports sts_idle]]
 set test [concat [::flow::ports test_mode] [::flow::ports scan_en] [::flow::ports scan_in*] [::flow::ports scan_out*]]
-set share [expr {double([llength $control]) / ([llength $control] + [llength $test])}]
-set control_end [expr {$clock_x + 1.0 + $share * ($die_width - 3.0 - $clock_x)}]
-::flow::place_edge_pins $control M5 top [list [expr {$clock_x + 1.0}] $control_end] $straps
-::flow::place_edge_pins $test M5 top [list $control_end [expr {$die_width - 2.0}]] $straps
+set total [expr {[llength $bist] + [llength $control] + [llength $test]}]
+set start [expr {$clock_x + 1.0}]
+set span [expr {$die_width - 2.0 - $start}]
+foreach group [list $bist $control $test] {
+    set end [expr {$start + $span * [llength $group] / double($total)}]
+    ::flow::place_edge_pins $group M5 top [list $start $end] $straps
+    set start $end
+}
 
 # Check every pin is placed
 foreach bterm [$block getBTerms] {

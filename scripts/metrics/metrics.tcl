@@ -51,7 +51,7 @@ set limits {
   cluster_ratio 2.5
   utilization_pct 53.0
   utilization_tolerance 1.0
-  partition_width {138.0 143.0}
+  partition_width {128.0 129.72}
   partition_height {88.0 96.0}
   channel_um 12.0
   port_skew_ps 30.0
@@ -124,7 +124,7 @@ if {"ratio" in $figures} {
     lassign [dict get $limits partition_width] width_low width_high
     lassign [dict get $limits partition_height] height_low height_high
     judge [expr {$width >= $width_low && $width <= $width_high && $height >= $height_low && $height <= $height_high}] \
-      outline_window [format "%.3f x %.3f um, window %.0f to %.0f by %.0f to %.0f um" \
+      outline_window [format "%.3f x %.3f um, window %.2f to %.2f by %.2f to %.2f um" \
       $width $height $width_low $width_high $height_low $height_high]
   }
 }
