@@ -379,24 +379,163 @@ tables are gated by their write enables.
 Floorplan
 ---------
 
-The plan sized the partition at about 140 x 96 um (1.46:1) for 53% starting
-utilization with its nine macros. The first synthesis came out smaller: at 53%
-the partition would be about 131 x 90 um. The outline is held to a window of 138
-to 143 um by 88 to 96 um, because the array pitch is fixed at 150 x 100 um by
-the bump period and every channel must stay between 4 and 12 um wide. The
-outline script takes the size inside that window that comes closest to 53%,
-which is 138.0 x 88.0 um (1.57:1) at 51.9% by its estimate from the
-synthesized netlist. Measured on the floorplan, with the scan flip-flops in
-place, the cells and macros take 52.5% of the core (``make metrics-partition``).
-A ratio nearer 1.4:1 would need a
-taller partition, at a lower utilization, or a narrower one, which opens the
-column channels beyond 12 um.
+The eight partitions stand in four columns and two rows at a pitch of
+140 x 100 um, all R0, in a cluster of 650 x 260 um (2.5:1). Copies
+``u_part0`` to ``u_part3`` form row 0 on the north side, from west to east,
+and ``u_part4`` to ``u_part7`` form row 1.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+``flow/partition/outline.tcl`` sizes the partition from the area of its cells
+and memories, counting each flip-flop as the scan twin that replaces it after
+the floorplan. On the floorplan of run p04 the cells take 3,715.6 um2, with
+3,764 scan flip-flops, and the nine memories 2,528.1 um2, 6,243.7 um2 in all.
+At 53% this needs an outline of 11,780 um2, which is 128.42 x 91.73 um at
+1.4:1. The script snaps the width down to the site width (0.054 um) and the
+height down to a row pair (0.54 um), which gives 128.412 x 91.260 um (1.407:1)
+and 11,719 um2, against the specification's limit of 12,150 um2.
+
+The cells and memories fill 53.3% of the outline. Note that the script sizes
+the outline, not the core, at 53%. The core stands 0.54 um inside the outline
+on every side, and over the core the same area fills 54.4%, which is outside
+the 53% within one point that ``make metrics-partition`` accepts.
+
+Channels
+~~~~~~~~
+
+The pitch leaves channels of 140 - 128.412 = 11.588 um between the columns
+and 100 - 91.26 = 8.74 um between the rows. Copies snap to the 0.048 um track
+grid of their pin layers, and 140 um is not a whole number of tracks, so a
+copy can sit up to 0.024 um off the exact pitch. Each channel is sized by what
+it must hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - Contents
+     - Left free
+   * - between columns
+     - 11.588 um
+     - a 1.0 um keep-out beside each partition, the result-stage fence of the
+       partition on the west and the input-stage fence of the one on the
+       east, 3.0 um each
+     - about 3.6 um in the middle, for the clock
+   * - between rows
+     - 8.74 um
+     - a 1.0 um keep-out beside each partition and the 3.24 um control fence
+       over the north pins of row 1
+     - 3.5 um
+
+The free slot of a column channel holds the channel's clock trunk drop, its
+taps and their delay chains, built of 0.97 um buffers at mid-row. A chain
+pushed out of its slot spreads and arrives late (run w02, where a chain spread
+from 2.2 to 6.4 um and its group came 57 ps late). The register fences are
+3.0 um wide, which holds two 1.35 um scan flip-flops side by side. In 1.0 they
+were 3.8 um, and a 12 um channel left about 2.4 um for the clock.
+
+These contents set the outline window of ``flow/partition/setup.tcl``, 128.0
+to 129.72 um wide and 88 to 96 um tall. The narrowest outline keeps a column
+channel at 12 um, the requirements' limit. The widest leaves 10.28 um, which
+holds the fences and keep-outs with a clock slot of 2.28 um, about as much as
+in 1.0.
+
+Strips and the array's position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The array spans 3 x 140 + 128.412 = 548.412 um by 100 + 91.26 = 191.26 um and is
+centred in the cluster, so the west and east strips are 50.794 um wide and the
+north and south strips 34.37 um.
+
+The array is centred because of the bumps. The chip's bump grid is the same as
+in 1.0 (Power grid and IR drop), with bump columns at x = 0 mod 50 um from the
+cluster's origin. The 140 um pitch is not a multiple of the 50 um bump
+period, so each column of copies stands at its own phase to the bump columns.
+Because 140 mod 50 = 40, the four column centres span 30 um of the period
+wherever the array is placed. Centred, the span is symmetric about a bump
+column and no column is more than 15 um from one, which is the least possible.
+Moving the array toward half a pitch puts a column 20 or 25 um off. In y the
+row centres stand at 80 and 180 um, halfway between a VDD and a VSS bump row,
+as in 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Copies
+     - Centre
+     - Nearest bump column
+     - Bumps over each copy
+     - Expected drop, VDD and VSS
+     - Run
+   * - 0
+     - ``u_part0``, ``u_part4``
+     - 115 um
+     - 15 um west (100 um)
+     - 4
+     - 1.634% and 1.671%
+     - c08-x35
+   * - 1
+     - ``u_part1``, ``u_part5``
+     - 255 um
+     - 5 um west (250 um)
+     - 6
+     - 1.444% and 1.444%
+     - c08-x45
+   * - 2
+     - ``u_part2``, ``u_part6``
+     - 395 um
+     - 5 um east (400 um)
+     - 6
+     - 1.480% and 1.402%
+     - c08-x5
+   * - 3
+     - ``u_part3``, ``u_part7``
+     - 535 um
+     - 15 um east (550 um)
+     - 4
+     - 1.693% and 1.597%
+     - c08-x15
+
+The expected drop is the top grid's worst static drop at a copy's supply pins
+in the 1.0 run whose bump array stood the same way to its copies. Runs c08-x5
+to c08-x45 are sign-off's IR check alone on the c08 layout at its workload
+power, with the whole bump array moved east by 5 to 45 um
+(``runs/c08_bump_phase.rst``). They move the bumps under every copy at once
+and keep c08's partition, which is 138 um wide and has three bump columns over
+it where columns 0 and 3 now have two, so they leave out the smaller
+partition's denser power and the mix of phases along the array. On that basis
+the worst column drops about 0.24% more on VDD and 0.26% more on VSS than with
+aligned bumps (1.458% and 1.412%, c08), within the top's share of 2.0%. A
+copy half a pitch off its bump columns dropped 1.743% and 1.715% (w03-half). On
+the built layout run c10 measures {{c10: worst drop of each column, VDD and
+VSS}}.
+
+Outline trade
+~~~~~~~~~~~~~
+
+The requirements ask for a partition of about 1.4:1 at 53% starting
+utilization, with channels of at most 12 um. Release 1.0 tied the pitch to the
+bump period, 150 x 100 um, so that every copy sat under the same bumps, and no
+such outline fits that pitch. To keep the column channels within 12 um it must
+be at least 138 um wide, and at 1.4:1 it is then 98.3 um tall, which leaves
+1.7 um between the rows, too little for row 1's north pins and the registers
+beside them. The tallest outline that keeps 4 um between the rows is 1.44:1,
+and its cells fill only 48%. Release 1.0 was built at 138.0 x 88.0 um and
+listed its ratio as a miss.
+
+Release 1.1 gives up equal bumps over every copy instead, which the
+requirements name only as a risk. Runs c08-x5 to c08-x45 put its cost within
+the top's share before the change was made. At a 140 um pitch a 1.4:1 outline
+at 53% leaves column channels of 10.28 to 12 um, and every strap period of the
+top grid divides the pitch. With 1.0's strips the cluster would be 612 um wide
+(2.35:1), so the strips widen and the cluster keeps its outline.
 
 The table shows the trade. Utilization counts the cells, each flip-flop as its
-scan twin, and the nine macros, 6,244 um2 at the floorplan of run p03, over a
-core that stands 0.54 um inside the outline. The drop is the top grid's worst
-static drop at a copy's supply pins, at the workload's power of run c08. Only
-the first row was built, and the other figures are estimates.
+scan twin, and the nine macros over the core. The drop is the top grid's worst
+static drop at a copy's supply pins, at the workload's power.
 
 .. list-table::
    :header-rows: 1
@@ -407,93 +546,39 @@ the first row was built, and the other figures are estimates.
      - Channels, columns and rows
      - Utilization
      - Drop at the copies, VDD and VSS
+     - Built
    * - 138.0 x 88.0 um
      - 1.57:1
      - 150 x 100 um
      - 12.0 and 12.0 um
      - 52.5% (p03)
      - 1.458% and 1.412%, every copy within 0.02% (c08)
+     - release 1.0
    * - 138.0 x 95.6 um
      - 1.44:1
      - 150 x 100 um
      - 12.0 and 4.4 um
      - 48.3%
      - as c08, since every copy keeps its bumps
+     - no
    * - 138.0 x 98.3 um
      - 1.40:1
      - 150 x 100 um
      - 12.0 and 1.7 um
      - 46.9%
      - as c08
-   * - 129.7 x 92.3 um
-     - 1.40:1
+     - no
+   * - 128.412 x 91.260 um
+     - 1.407:1
      - 140 x 100 um
-     - 10.3 and 7.7 um
-     - 53.2%
-     - 1.44% to 1.69% and 1.40% to 1.67%, by column (c08-x5, c08-x15,
-       c08-x35, c08-x45)
+     - 11.588 and 8.74 um
+     - 54.4% (areas of p04)
+     - 1.444% to 1.693% and 1.402% to 1.671% by column, expected from
+       c08-x5 to c08-x45
+     - release 1.1
 
-Inside the 150 x 100 um pitch a 1.4:1 outline must be at least 138 um wide to
-keep the column channels within 12 um, and is then 98.3 um tall. That leaves a
-row channel of 1.7 um, too narrow for row 1's north pins and the registers
-beside them. The tallest outline that keeps 4 um between the rows is 1.44:1,
-and its cells fill only 48%.
-
-A pitch of 140 x 100 um fits a 1.4:1 outline at 53%, but 140 um is not a
-multiple of the 50 um bump period. With the array centred on the bumps, the
-copies of two columns then sit 15 and 5 um to one side of the nearest bump
-column and those of the other two 5 and 15 um to the other side, and each
-column sees its own drop. Runs c08-x5 to c08-x45 are sign-off's IR check
-alone on the c08 layout with the whole bump array moved east by 5, 15, 35 and
-45 um (run c08-half by 25 um), so each gives the drop of a copy at that phase:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Array moved east by
-     - 0 um
-     - 5 um
-     - 15 um
-     - 25 um
-     - 35 um
-     - 45 um
-   * - VDD
-     - 1.458%
-     - 1.480%
-     - 1.693%
-     - 1.744%
-     - 1.634%
-     - 1.444%
-   * - VSS
-     - 1.412%
-     - 1.402%
-     - 1.597%
-     - 1.717%
-     - 1.671%
-     - 1.444%
-   * - Run
-     - c08
-     - c08-x5
-     - c08-x15
-     - c08-half
-     - c08-x35
-     - c08-x45
-
-The worst column of the 140 um pitch would therefore drop about 0.24% more
-on VDD and 0.26% more on VSS than today's copies, and the columns would differ
-by up to 0.27%, still within the top's share of 2.0%. These runs keep c08's
-partition and move the bumps under every copy at once, so they leave out the
-smaller partition's denser power and the mix of phases along the array. The
-narrower pitch also makes the cluster 31 + 3 x 140 + 129.7 + 31 = 612 um wide (2.35:1) unless its strips widen. The
-outline stays at 1.57:1 in the 150 x 100 um pitch, where every copy sees the
-same bumps and the same drop.
-
-The eight partitions stand in four columns and two rows at a pitch of
-150 x 100 um, all R0, which leaves channels of about 12 um between columns
-(11.98 um after snapping to the pin grid) and 11.96 um between the rows. With
-strips of 31 um on the west and east edges and 36 um on the north and south
-edges, the cluster is 31 + 3 x 150 + 138 + 31 = 650 um wide and
-36 + 100 + 88 + 36 = 260 um tall, 2.5:1.
+Data flow
+~~~~~~~~~
 
 Data flows from west to east. Row 0 is fed along the north strip and row 1 along
 the south strip. A partition uses M1 to M6, so only M7 crosses a partition at
@@ -506,20 +591,28 @@ the west half in two rows of four along the north and south edges. Their pin
 edges face short channels that open onto the crossbar in the centre band, so the
 512 bank bits reach the crossbar over a few microns. The sequencer sits beside
 the crossbar, the lanes fill the east half and the result output sits at the
-east edge. Stream pins are on the middle of the west edge, result pins on the
-east edge, and control, memory test and scan pins on the north edge.
+east edge. Stream pins are on the middle of the west edge and result pins on the
+east edge. ``clk`` is at the middle of the north edge. The north row of
+memories reaches almost to the middle, so the memory test, control and scan
+pins follow ``clk`` to the east, each group over a share of the edge in
+proportion to its pins.
 
 Each memory is a ``fakeregfile_128x64``, 8.36 x 33.6 um with all its signal
-pins on one long edge. The nine macros take 9 x 280.9 = 2,528 um2, about 21% of
-the 138.0 x 88.0 um outline.
+pins on one long edge. The nine macros take 9 x 280.9 = 2,528 um2, about 22% of
+the 128.412 x 91.260 um outline.
 
 Power grid and IR drop
 ----------------------
 
 Supply enters only from a 50 um bump array over the cluster, with rows of VDD
-and VSS bumps alternating. The partition pitch of 150 x 100 um is a multiple of
-the bump period (50 um along a row and 100 um across rows), so every copy sits
-under the same bumps and sees the same drop.
+and VSS bumps alternating. The array is the chip's grid, unchanged from 1.0.
+Its bump columns stand at x = 0 mod 50 um from the cluster's origin, its VDD
+rows at y = 55, 155 and 255 um and its VSS rows at 5, 105 and 205 um, with
+16 um pads. The rows repeat every 100 um, as the array pitch does, so both rows
+of copies stand alike in y. The 140 um column pitch is not a multiple of the
+50 um period, so each column of copies has its own bump phase and its own
+bumps (Floorplan). Columns 0 and 3 stand under four bumps and columns 1 and 2
+under six, and each column sees its own drop.
 
 The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply
 pins on M6. The top grid has M7 straps over the partitions and strips, and M8
@@ -554,6 +647,13 @@ apart. M8 and M9 carry nothing else, so their straps are as wide as the 1 um
 spacing of wide metal allows. M7 also carries the top's signals across the
 partitions, so its straps stay at half the density of M8 and M9.
 
+Every strap period also divides the array pitch of 140 x 100 um, so the top
+grid feeds every copy at the same points on its M6 pins, to within the
+0.024 um by which a copy can sit off the pitch. Only the bump phase differs
+from copy to copy. ``make cluster-sources`` writes a table of each copy's
+phase, bumps and feed points and fails when one of them differs from the plan.
+Its bad case is ``make cluster-sources-bad``.
+
 The limit is a static drop of 3% of 0.70 V (21 mV) at 1.25 times the power of
 the peak workload. The drop scales with the current, so at the measured power
 the budget is 3% / 1.25 = 2.4%. The drops of the two levels add, so the budget
@@ -561,6 +661,12 @@ is shared as 0.4% inside a partition and 2.0% for the top grid. The partition
 share is small because the nine SRAMs, counted at 1.5 mW each, put about
 2 W/mm2 into the west half of each partition, and the partition's M5 and M6
 straps are short.
+
+Because the columns no longer drop alike, the top's share must hold for the
+worst column. The expected worst is 1.693% on VDD (column 3, c08-x15) and
+1.671% on VSS (column 0, c08-x35). With the 1.0 partition's own 0.272% and
+0.243% (w03) that is 1.965% and 1.914%, within 2.4%. Inside the smaller
+partition run p04 measures {{p04: partition drop, VDD and VSS}}.
 
 Timing budgets
 --------------
