@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work started, and twice more as it
-changed. Each finding below names the case that fails, its severity, the fix now
+The plan was reviewed before design work started, and again each time the
+architecture changed. Each finding below names the case that fails, its severity, the fix now
 in the design (or the reason for none) and the test or run that covers it. Test
 names are bench runs (``partition:`` or ``cluster:`` followed by the run's
 plusarg) or sign-off checks.
@@ -324,3 +324,70 @@ stage on either path, or a longer compare in the partition, must raise the
 controller's wait, whose counter already reaches its largest value at 16. The
 stand-in partition dropped ``sts_idle`` with the ``cfg_done`` of a start, which
 the interface does not state.
+
+Review of the release 1.1 outline
+---------------------------------
+
+The change to a 1.4:1 partition on a 140 x 100 um pitch (Floorplan in
+``doc/specification.rst``) was reviewed against the requirements, the plan and
+the release 1.0 documents and scripts. The cases were recomputed by hand, and
+no flow was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With the planned outline of about 129.7 um, a column channel is
+       10.3 um wide. Two 3.8 um register fences and two 1.0 um keep-outs take
+       9.6 um of it, and about 0.8 um is left after snapping, over the 42 um
+       beside the stream pins. The channel's clock trunk drop and tap
+       (0.97 um buffers) and their delay chains are pushed about 21 um along
+       the channel, and in w02 a chain spread from 2.2 to 6.4 um came 57 ps
+       late.
+     - medium
+     - The fences narrow to 3.0 um, which still holds two 1.35 um scan
+       flip-flops side by side, and each channel's width follows from its
+       contents. The outline window is 128.0 to 129.72 um wide, so a column
+       channel holds the fences, the keep-outs and a clock slot of at least
+       2.28 um. The built outline leaves about 3.6 um.
+     - ``scripts/check_floorplan.tcl`` (channel widths and the free slot),
+       ``make metrics-cluster`` (port-register clock within 30 ps) on the
+       routed cluster of run c10
+   * - V2
+     - At SS, flat timing reads ``clk`` to ``res_data[0]`` at 543.0 ps early
+       and 626.7 ps late. One arc cannot be at most 543.0 ps for the chip's
+       hold check and at least 626.7 ps for its setup check, even with the
+       chip's 5% OCV on it (at most 571.6 ps, at least 596.9 ps).
+     - medium
+     - The cluster has an early and a late timing view at each corner, read
+       with ``-min`` and ``-max``, and each is compared with flat timing of the
+       same layout.
+     - the port-arc table of ``doc/integration.rst``, made by
+       ``scripts/handoff/port_arcs.py``, which fails when a view reads better
+       than flat timing, and its bad case on a view written as in 1.0
+   * - V3
+     - The bump phase was taken from the middle of a copy, which at the new
+       pitch gives x = 15.0 mod 50 um and moves the array off the chip's bump
+       map. ``flow/cluster/bumps.tcl`` then stops, because ``u_part1`` sees
+       bumps at local x 24.9, 74.9 and 124.9 um and ``u_part0`` at 14.8,
+       64.8 and 114.8 um. Columns 0 and 3 stand under four bumps and columns
+       1 and 2 under six.
+     - low
+     - The bump array stays at the chip's phase, with columns at x = 0 mod
+       50 um and the first VDD bump at (0, 55) um. The rule that every copy
+       sees the same bumps becomes a table of each copy's phase, bumps and
+       feed points, checked against the plan.
+     - ``make cluster-sources`` and its bad case ``make cluster-sources-bad``,
+       the drop of each copy in the IR maps of run c10
+
+These cases were also worked on the planned outline and held: the
+utilization, the fit of the memories in the west half, the pin count of
+every edge, the strap periods of 10 and 5 um, which divide 140 um, the worst
+column's drop of 1.693% in the top and 0.272% in the partition, and the
+latency wires, which are about 11 um shorter than in 1.0.
