@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work started, and again each time the
-architecture changed. Each finding below names the case that fails, its severity, the fix now
-in the design (or the reason for none) and the test or run that covers it. Test
-names are bench runs (``partition:`` or ``cluster:`` followed by the run's
-plusarg) or sign-off checks.
+architecture changed. Each finding below names the case that fails, its
+severity, the fix now in the design (or the reason for none) and the test or
+run that covers it. Test names are bench runs (``partition:`` or ``cluster:``
+followed by the run's plusarg) or sign-off checks.
 
 First review of the plan
 ------------------------
