@@ -473,28 +473,28 @@ as in 1.0.
    * - 0
      - ``u_part0``, ``u_part4``
      - 115 um
-     - 15 um west (100 um)
+     - 100 um, 15 um west of the centre
      - 4
      - 1.634% and 1.671%
      - c08-x35
    * - 1
      - ``u_part1``, ``u_part5``
      - 255 um
-     - 5 um west (250 um)
+     - 250 um, 5 um west of the centre
      - 6
      - 1.444% and 1.444%
      - c08-x45
    * - 2
      - ``u_part2``, ``u_part6``
      - 395 um
-     - 5 um east (400 um)
+     - 400 um, 5 um east of the centre
      - 6
      - 1.480% and 1.402%
      - c08-x5
    * - 3
      - ``u_part3``, ``u_part7``
      - 535 um
-     - 15 um east (550 um)
+     - 550 um, 15 um east of the centre
      - 4
      - 1.693% and 1.597%
      - c08-x15
