@@ -3,18 +3,22 @@ Integrating the Iloilo-SPMV cluster
 
 The accelerator places sixteen Iloilo-SPMV clusters, one for each HBM channel
 group. A cluster (``spmv_cluster``) is a hard macro of 650 x 260 um that holds
-eight copies of the partition ``spmv_partition`` in four columns and two rows,
-with the stream distributor, the result merger, the APB register block and the
-memory test controller in the strips around them. Band and vector streams enter
-on the west edge, results leave on the east edge, and the APB port, clocks,
-resets and test pins are on the north edge. The ports and registers are
-specified in ``doc/interface.rst``, and the design in
-``doc/specification.rst``.
+eight copies of the partition ``spmv_partition`` (128.412 x 91.260 um) in four
+columns and two rows at a pitch of 140 x 100 um, with the stream distributor,
+the result merger, the APB register block and the memory test controller in
+the strips around them. Band and vector streams enter on the west edge,
+results leave on the east edge, and the APB port, clocks, resets and test pins
+are on the north edge. The ports and registers are specified in
+``doc/interface.rst``, and the design in ``doc/specification.rst``.
 
-Every figure below names the run that gave it. Run w03 is the whole
-``make signoff`` from a clean checkout whose layouts give SIGNOFF PASS at both
-levels. Figures named after earlier runs (c08, p03) have not been measured again on w03's
-layout, and ``runs/`` holds the record of each.
+Every figure below names the run that gave it. Release 1.1 keeps the
+cluster's outline, ports, layers and bump array and changes only the
+partition's outline and the array pitch. Its partition run is p04 and its
+cluster run c10. Run w03 is release 1.0's whole ``make signoff`` from a clean
+checkout, whose layouts (138.0 x 88.0 um partitions at a 150 x 100 um pitch)
+give SIGNOFF PASS at both levels. Figures named after w03 and earlier runs
+(c08, p03) were measured on release 1.0's layouts and have not been measured
+again on release 1.1's, and ``runs/`` holds the record of each.
 Figures that rest on the memories' typical-only view or on the assumed memory
 power of 1.5 mW a macro are estimates.
 
@@ -294,16 +298,20 @@ inside its outline.
 
 The top grid has M7 straps of 0.544 um every 10 um a net, and M8 and M9 straps
 of 1.5 um every 5 um a net, with the two nets interleaved. Current enters only
-at the bumps. The static drop at the workload's power is 1.457%
-on VDD and 1.410% on VSS in the top and 0.272% and 0.243% inside a partition
-(run w03), 1.73% in all against 3% / 1.25 = 2.4%.
+at the bumps. On release 1.0's layout the static drop at the workload's
+power is 1.457% on VDD and 1.410% on VSS in the top and 0.272% and 0.243%
+inside a partition (run w03), 1.73% in all against 3% / 1.25 = 2.4%. On
+release 1.1's layout the drop in the top differs from one column of copies to
+the next (Bump plan), and inside a partition it is {{p04: partition drop, VDD
+and VSS}}.
 
 Bump plan
 ---------
 
-Supply enters only from the chip's bump array, and the IR figure of run w03
-assumes the following array over the cluster. Positions are from the cluster's
-origin, its lower left corner, with the cluster placed R0.
+Supply enters only from the chip's bump array. The IR figures of runs w03 and
+c10 assume the following array over the cluster, the same in releases 1.0 and
+1.1. Positions are from the cluster's origin, its lower left corner, with the
+cluster placed R0.
 
 .. list-table::
    :header-rows: 1
@@ -330,35 +338,86 @@ origin, its lower left corner, with the cluster placed R0.
        points 5.33 um apart, nine for each pad and fewer where the pad
        crosses the outline
    * - bumps over the outline
-     - 84, 42 of each net, with 312 feed points for each net
+     - 84, 42 of each net, with 312 feed points for each net (w03, on the
+       same outline and top grid)
 
 The bumps on the cluster's edges (the columns at x = 0 and 650 um and the rows
 at y = 5 and 255 um) also feed the neighbouring clusters. The IR figure
 counts each of them as feeding only the straps under the part of its pad that
 lies inside the outline, so the chip's array must continue across the
-cluster's edges without a gap. Each partition stands under six bumps: VDD at
-19 um and VSS at 69 um above its lower edge, at 19, 69 and 119 um from its left
-edge. All eight copies therefore see the same bumps and the same drop, within
-0.138 mV on VDD and 0.098 mV on VSS (run w03).
+cluster's edges without a gap.
 
-``flow/cluster/bumps.tcl`` (``make cluster-sources``) derives the array from the
-floorplan and writes ``signoff/cluster_sources.toml`` and a bump map. It fails
-when two copies see different bumps.
+The partition pitch of 140 um is not a multiple of the 50 um bump period, so
+each column of copies stands at its own phase to the bump columns and under
+its own bumps. The array is centred in the cluster, which keeps every column
+within 15 um of a bump column. Both rows stand alike, with VDD bumps 20.6 um
+and VSS bumps 70.6 um above each copy's lower edge. The positions below are
+nominal, and a copy can sit up to 0.024 um off them because copies snap to the
+track grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Copies
+     - Left edge
+     - Nearest bump column
+     - Bump columns, from the copy's left edge
+     - Bumps over each copy
+   * - 0
+     - ``u_part0``, ``u_part4``
+     - 50.794 um
+     - 100 um, 15 um west of the centre
+     - 49.2 and 99.2 um
+     - 4
+   * - 1
+     - ``u_part1``, ``u_part5``
+     - 190.794 um
+     - 250 um, 5 um west of the centre
+     - 9.2, 59.2 and 109.2 um
+     - 6
+   * - 2
+     - ``u_part2``, ``u_part6``
+     - 330.794 um
+     - 400 um, 5 um east of the centre
+     - 19.2, 69.2 and 119.2 um
+     - 6
+   * - 3
+     - ``u_part3``, ``u_part7``
+     - 470.794 um
+     - 550 um, 15 um east of the centre
+     - 29.2 and 79.2 um
+     - 4
+
+Every strap period of the top grid divides the array pitch, so the grid feeds
+every copy at the same points on its M6 pins, and only the bumps above differ.
+The drop expected for each column, from release 1.0's runs with the bump array
+moved, is derived under Floorplan in ``doc/specification.rst``. The worst is
+1.693% on VDD in column 3 and 1.671% on VSS in column 0, within the top's
+share of 2.0%. Run c10 measures {{c10: worst drop of each column, VDD and
+VSS}}.
+
+``flow/cluster/bumps.tcl`` (``make cluster-sources``) lays out the array at
+the phase above and writes the feed points for ``signoff/cluster_sources.toml``,
+a bump map and a table of each copy's phase, bumps and feed points. It fails
+when a copy's phase, bumps or feed points differ from the plan. Its bad case
+is ``make cluster-sources-bad``, which must fail.
 
 The cluster is 260 um tall, which is not a multiple of the 100 um period
 across rows. Place every cluster with its origin at a multiple of 50 um in x
 and of 100 um in y, for example at a vertical pitch of 300 um, so that each
 one sees the same bumps as the signed-off cluster. A cluster stacked directly
 above another at 260 um would sit 60 um off the bump rows. Mirroring about the
-y axis keeps the plan, because the columns are symmetric about the cluster's
-middle. A cluster mirrored about the x axis sees VDD and VSS swapped unless
-its origin is moved to 50 mod 100 um in y.
+y axis keeps the plan, because the bump columns and the array are both
+symmetric about the cluster's middle. A cluster mirrored about the x axis sees
+VDD and VSS swapped unless its origin is moved to 50 mod 100 um in y.
 
-The drop was also computed with the bump array moved. Each case is
-sign-off's IR check alone at the same power, with the feed points drawn again
-under each pad of the moved array in the same way. ``make cluster-ir-moved``
-runs it on the routed cluster (``BUMPS_MOVE_X`` and ``BUMPS_MOVE_Y`` in um, one
-row in y by default):
+The drop was also computed with the bump array moved, on release 1.0's layout,
+where every copy sat under the same bumps. Each case is sign-off's IR check
+alone at the same power, with the feed points drawn again under each pad of
+the moved array in the same way. ``make cluster-ir-moved`` runs it on the
+routed cluster (``BUMPS_MOVE_X`` and ``BUMPS_MOVE_Y`` in um, one row in y by
+default):
 
 .. list-table::
    :header-rows: 1
@@ -384,11 +443,11 @@ row in y by default):
      - u_part0 and u_part2
      - w03-half
 
-Every copy stays within 0.03% of the worst copy in each case. A cluster that
-sits half a pitch off the columns would still meet the top's share of 2.0%,
-with 0.26% to spare on VDD, but it is not the cluster that was signed off. The
-drop at other phases along a row is tabulated under Floorplan in
-``doc/specification.rst``.
+On that layout every copy stayed within 0.03% of the worst copy in each case.
+On release 1.1's layout a move in x changes the phase of every column, and
+half a pitch puts the farthest column 20 um off a bump column. The moved cases
+have not been run on release 1.1's layout, and a cluster placed off the plan
+is not the cluster that was signed off.
 
 Open items
 ----------
