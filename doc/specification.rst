@@ -510,8 +510,8 @@ partition's denser power and the mix of phases along the array. On that basis
 the worst column drops about 0.24% more on VDD and 0.26% more on VSS than with
 aligned bumps (1.458% and 1.412%, c08), within the top's share of 2.0%. A
 copy half a pitch off its bump columns dropped 1.743% and 1.715% (w03-half). On
-the built layout run c10 measures {{c10: worst drop of each column, VDD and
-VSS}}.
+the built layout run c10 measures
+{{c10: worst drop of each column, VDD and VSS}}.
 
 Outline trade
 ~~~~~~~~~~~~~
