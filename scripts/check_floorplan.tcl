@@ -64,7 +64,7 @@ set targets {
     macro fakeregfile_128x64
     utilization {48.0 58.0}
     width {128.0 129.72}
-    height {88.0 96.0}
+    height {88.0 94.76}
     max_layer M6
     supply_layer M6
     chains 8
@@ -170,7 +170,7 @@ if {[dict exists $target width]} {
   lassign [dict get $target width] low high
   report width [expr {$width >= $low && $width <= $high}] [format "%.3f um, window %.2f to %.2f" $width $low $high]
   lassign [dict get $target height] low high
-  report height [expr {$height >= $low && $height <= $high}] [format "%.3f um, window %.0f to %.0f" $height $low $high]
+  report height [expr {$height >= $low && $height <= $high}] [format "%.3f um, window %.2f to %.2f" $height $low $high]
 }
 if {[dict exists $target ratio]} {
   lassign [dict get $target ratio] low high

@@ -4,13 +4,14 @@ source [file join [file dirname [info script]] .. lib flow.tcl]
 
 namespace eval ::partition {
     # Outline
-    # The array pitch is 140 x 100 um. A column channel needs 10.3 um for two
-    # register fences, two keep-outs and the clock slot between them, which
-    # sets the widest outline. Channels stay at most 12 um wide.
+    # The array pitch is 140 x 100 um, and channels stay at most 12 um wide.
+    # A column channel needs 10.28 um for two register fences, two keep-outs
+    # and the clock slot between them, and the row channel 5.24 um for two
+    # keep-outs and the control fence, which set the largest outline.
     variable utilization 0.53
     variable aspect 1.40
     variable width_range {128.0 129.72}
-    variable height_range {88.0 96.0}
+    variable height_range {88.0 94.76}
     variable site_width 0.054
     variable row_pair 0.54
 

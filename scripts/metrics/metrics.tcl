@@ -52,7 +52,7 @@ set limits {
   utilization_pct 53.0
   utilization_tolerance 1.0
   partition_width {128.0 129.72}
-  partition_height {88.0 96.0}
+  partition_height {88.0 94.76}
   channel_um 12.0
   port_skew_ps 30.0
 }
