@@ -20,26 +20,27 @@ file mkdir $::env(BUMPS_OUT)
 # Every bump whose pad reaches into the outline feeds it. A pad on the edge
 # is shared with the neighbouring cluster, and feeds the straps under its
 # part inside the outline, since the bump holds its rail at the supply.
-lassign [cluster::partition_size] part_width part_height
-lassign [cluster::bump_phase $part_width $part_height] phase_x phase_y
+lassign $cluster::bump_phase phase_x phase_y
 
 # Move the array when asked
 # BUMPS_MOVE_X and BUMPS_MOVE_Y (um) give the drop of a chip array that is
 # off the plan. Sign-off's own feed points come from the unmoved array.
+set moved 0
 foreach {axis name} {x BUMPS_MOVE_X y BUMPS_MOVE_Y} {
   if {[info exists ::env($name)] && $::env($name) != 0} {
     set phase_$axis [expr {[set phase_$axis] + $::env($name)}]
+    set moved 1
     puts "bumps: array moved by $::env($name) um in $axis"
   }
 }
 set pitch $cluster::bump_pitch
 set pad [expr {$cluster::bump_pad / 2.0}]
 set bumps {}
-for {set x $phase_x} {$x < $die_width + $pad} {set x [expr {$x + $pitch}]} {
+for {set x [expr {fmod($phase_x, $pitch) - $pitch}]} {$x < $die_width + $pad} {set x [expr {$x + $pitch}]} {
   if {$x <= -$pad} {
     continue
   }
-  for {set y [expr {$phase_y - 2 * $pitch}]} {$y < $die_height + $pad} {set y [expr {$y + $pitch}]} {
+  for {set y [expr {fmod($phase_y, 2 * $pitch) - 2 * $pitch}]} {$y < $die_height + $pad} {set y [expr {$y + $pitch}]} {
     if {$y <= -$pad} {
       continue
     }
@@ -49,39 +50,202 @@ for {set x $phase_x} {$x < $die_width + $pad} {set x [expr {$x + $pitch}]} {
 }
 puts [format "bumps: %d bumps at %.0f um pitch, pad %.0f um" [llength $bumps] $pitch $cluster::bump_pad]
 puts [format "bumps: phase at the origin: columns at x = %.1f mod %.0f, VDD rows at y = %.1f mod %.0f, VSS rows at y = %.1f mod %.0f" \
-  $phase_x $pitch [expr {fmod($phase_y, 2 * $pitch)}] [expr {2 * $pitch}] [expr {fmod($phase_y + $pitch, 2 * $pitch)}] [expr {2 * $pitch}]]
+  [expr {fmod($phase_x, $pitch)}] $pitch [expr {fmod($phase_y, 2 * $pitch)}] [expr {2 * $pitch}] \
+  [expr {fmod($phase_y + $pitch, 2 * $pitch)}] [expr {2 * $pitch}]]
 
-# Compare the bumps that each copy sees
-# Copies snap to the track grid, so positions agree to within a micron.
-set reference ""
+# Find the copies
+set copies {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $cluster::partition_cell} {
     continue
   }
-  set box [$inst getBBox]
-  set left [expr {double([$box xMin]) / $dbu}]
-  set bottom [expr {double([$box yMin]) / $dbu}]
-  set seen {}
-  foreach bump $bumps {
-    lassign $bump x y net
-    set local_x [expr {$x - $left}]
-    set local_y [expr {$y - $bottom}]
-    if {$local_x >= 0 && $local_x <= $part_width && $local_y >= 0 && $local_y <= $part_height} {
-      lappend seen [format "%s@%.0f,%.0f" $net $local_x $local_y]
-    }
+  if {![regexp $cluster::partition_pattern [$inst getName] -> p]} {
+    puts "bumps: FAIL unexpected copy [$inst getName] of $cluster::partition_cell"
+    exit 1
   }
-  set seen [lsort $seen]
-  puts "bumps: [$inst getName] sees [llength $seen]: $seen"
-  if {$reference eq ""} {
-    set reference $seen
-  } elseif {$seen ne $reference} {
-    puts "bumps: FAIL [$inst getName] sees other bumps than the first copy"
+  dict set copies $p $inst
+}
+set expected [expr {$cluster::columns * $cluster::rows}]
+if {[dict size $copies] != $expected} {
+  puts "bumps: FAIL found [dict size $copies] copies of $cluster::partition_cell, $expected expected"
+  exit 1
+}
+
+# Plant a fault when asked
+# BUMPS_FAULT=phase plans column 1 at 15 um, the phase that the array would
+# have if it followed the bumps; BUMPS_FAULT=copy moves u_part5 2 um east in
+# memory. Either must stop the check.
+set fault [expr {[info exists ::env(BUMPS_FAULT)] ? $::env(BUMPS_FAULT) : ""}]
+switch $fault {
+  "" {}
+  phase {
+    lset cluster::planned_phase_x 1 15.0
+    puts "bumps: fault planted: column 1 planned at x phase 15.0 um"
+  }
+  copy {
+    set inst [dict get $copies 5]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 2 * $dbu}] $y
+    puts "bumps: fault planted: [$inst getName] moved 2 um east"
+  }
+  default {
+    puts "bumps: FAIL unknown fault $fault"
     exit 1
   }
 }
-if {$reference eq ""} {
-  puts "bumps: FAIL no copy of $cluster::partition_cell found"
+
+# Collect the feed points from the top grid
+# Each via from an M7 strap down to a copy's M6 pin is one feed point.
+set vias {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} {
+        continue
+      }
+      lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+    }
+  }
+}
+
+# Tabulate each copy
+# A copy's phase is the offset of its centre from the nearest bump column
+# and from the nearest VDD row.
+set path [file join $::env(BUMPS_OUT) copies.csv]
+set table [open $path w]
+puts $table "# Generated by flow/cluster/bumps.tcl from $::env(BUMPS_ODB): the bumps over each"
+puts $table "# partition copy and its feed points from the top grid (M7 to M6 vias), in um,"
+puts $table "# item positions in the copy's own frame."
+puts $table "copy,column,row,left_um,bottom_um,phase_x_um,phase_y_um,item,net,x_um,y_um"
+set rows {}
+foreach p [lsort -integer [dict keys $copies]] {
+  set inst [dict get $copies $p]
+  set name [$inst getName]
+  set column [expr {$p % $cluster::columns}]
+  set row [expr {$p / $cluster::columns}]
+  set box [$inst getBBox]
+  set left [expr {double([$box xMin]) / $dbu}]
+  set bottom [expr {double([$box yMin]) / $dbu}]
+  set right [expr {double([$box xMax]) / $dbu}]
+  set top [expr {double([$box yMax]) / $dbu}]
+  set offset_x [expr {($left + $right) / 2.0 - $phase_x}]
+  set offset_y [expr {($bottom + $top) / 2.0 - $phase_y}]
+  set copy_x [expr {$offset_x - $pitch * round($offset_x / $pitch)}]
+  set copy_y [expr {$offset_y - 2 * $pitch * round($offset_y / (2 * $pitch))}]
+  set prefix [format "%s,%d,%d,%.3f,%.3f,%.3f,%.3f" $name $column $row $left $bottom $copy_x $copy_y]
+
+  set over {}
+  foreach bump $bumps {
+    lassign $bump x y net
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      lappend over [list $net [expr {$x - $left}] [expr {$y - $bottom}]]
+    }
+  }
+  set over [lsort -real -index 2 [lsort -real -index 1 $over]]
+  foreach bump $over {
+    puts $table [format "%s,bump,%s,%.3f,%.3f" $prefix {*}$bump]
+  }
+
+  set feeds {VDD {} VSS {}}
+  foreach via $vias {
+    lassign $via x y net
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      dict lappend feeds $net [list [expr {double($x) / $dbu - $left}] [expr {double($y) / $dbu - $bottom}]]
+    }
+  }
+  foreach net {VDD VSS} {
+    dict set feeds $net [lsort -real -index 1 [lsort -real -index 0 [dict get $feeds $net]]]
+    foreach point [dict get $feeds $net] {
+      puts $table [format "%s,feed,%s,%.3f,%.3f" $prefix $net {*}$point]
+    }
+  }
+  dict set rows $p [list $name $column $row $copy_x $copy_y $over $feeds]
+  set counts {}
+  foreach net {VDD VSS} {
+    lappend counts [llength [lsearch -all -index 0 $over $net]]
+  }
+  puts [format "bumps: %s column %d row %d at (%.3f, %.3f), phase x %7.3f y %7.3f, bumps %d VDD %d VSS, feed points %d VDD %d VSS" \
+    $name $column $row $left $bottom $copy_x $copy_y {*}$counts \
+    [llength [dict get $feeds VDD]] [llength [dict get $feeds VSS]]]
+}
+close $table
+puts "bumps: wrote $path"
+
+# Check the copies against the plan
+# Copies snap to the track grid, so a phase or a feed point may stray by
+# about a track. A moved array is off the plan by design, so its phases are
+# only reported, but its feed points, which do not depend on the bumps, are
+# still compared.
+set tolerance $cluster::snap_x
+set faults {}
+if {$moved} {
+  puts "bumps: phases not held to the plan, since the array is moved"
+}
+dict for {p entry} $rows {
+  lassign $entry name column row copy_x copy_y over feeds
+  set plan_x [lindex $cluster::planned_phase_x $column]
+  set plan_y [lindex $cluster::planned_phase_y $row]
+  if {!$moved && abs($copy_x - $plan_x) > $tolerance} {
+    lappend faults [format "%s stands %.3f um from its bump column in x, the plan gives %.1f um for column %d" \
+      $name $copy_x $plan_x $column]
+  }
+  if {!$moved && abs($copy_y - $plan_y) > $tolerance} {
+    lappend faults [format "%s stands %.3f um from its VDD row in y, the plan gives %.1f um for row %d" \
+      $name $copy_y $plan_y $row]
+  }
+  if {$p == 0} {
+    set reference $feeds
+    foreach net {VDD VSS} {
+      if {![llength [dict get $feeds $net]]} {
+        lappend faults "$name has no $net feed point from the top grid"
+      }
+    }
+    continue
+  }
+  foreach net {VDD VSS} {
+    set mine [dict get $feeds $net]
+    set first [dict get $reference $net]
+    if {[llength $mine] != [llength $first]} {
+      lappend faults "$name has [llength $mine] $net feed points, u_part0 has [llength $first]"
+      continue
+    }
+    set worst 0.0
+    foreach point $mine other $first {
+      set worst [expr {max($worst, abs([lindex $point 0] - [lindex $other 0]), abs([lindex $point 1] - [lindex $other 1]))}]
+    }
+    dict set spread $name $net $worst
+    if {$worst > $tolerance} {
+      lappend faults [format "%s's %s feed points stand up to %.3f um from u_part0's" $name $net $worst]
+    }
+  }
+}
+if {[info exists spread]} {
+  set worst 0.0
+  dict for {name nets} $spread {
+    dict for {net value} $nets {
+      set worst [expr {max($worst, $value)}]
+    }
+  }
+  puts [format "bumps: feed points of every copy within %.3f um of u_part0's, tolerance %.3f um" $worst $tolerance]
+}
+foreach message $faults {
+  puts "bumps: FAIL $message"
+}
+if {[llength $faults]} {
   exit 1
+}
+if {$moved} {
+  puts "bumps: every copy's feed points match u_part0's within $tolerance um"
+} else {
+  puts "bumps: every copy matches the plan within $tolerance um"
 }
 
 # Find the M9 straps of each net

@@ -8,12 +8,12 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(CLUSTER_THREADS)
 
 # Planned partition outline, used until the partition's abstract exists
-CLUSTER_PARTITION_WIDTH ?= 140
-CLUSTER_PARTITION_HEIGHT ?= 96
+CLUSTER_PARTITION_WIDTH ?= 128.412
+CLUSTER_PARTITION_HEIGHT ?= 91.260
 CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
 .PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
-        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-bumps cluster-sources cluster-ir-moved \
+        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-bumps cluster-sources cluster-sources-bad cluster-ir-moved \
         cluster-check cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad \
         cluster-picture
 
@@ -146,7 +146,9 @@ cluster-views: cluster-final
 	                        CORNERS=$$corner CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) || exit 1; \
 	                done'
 
-# Bump map and supply feed points
+# Bump map, supply feed points and the table of each copy
+# The bump script holds every copy to its planned bump phase and to the first
+# copy's feed points, and stops on a difference.
 cluster-bumps: cluster-floorplan
 	BUMPS_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb BUMPS_OUT=$(CLUSTER_WORK)/bumps \
 	  openroad -no_init -exit flow/cluster/bumps.tcl
@@ -160,6 +162,21 @@ cluster-sources: cluster-bumps
 	  echo "cluster-sources: signoff/cluster_sources.toml differs from $(CLUSTER_WORK)/bumps/power_sources.toml;"; \
 	  echo "  copy it over and commit it with the floorplan change"; exit 1; \
 	fi
+
+# Plant a wrong planned phase, then a moved copy, and expect both refused
+CLUSTER_BUMPS_BAD = $(CLUSTER_WORK)/bumps_bad
+
+cluster-sources-bad: cluster-floorplan
+	@mkdir -p $(CLUSTER_BUMPS_BAD)
+	@for case in phase:u_part1 copy:u_part5; do \
+	  fault=$${case%%:*}; copy=$${case#*:}; \
+	  if BUMPS_FAULT=$$fault BUMPS_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb BUMPS_OUT=$(CLUSTER_BUMPS_BAD)/$$fault \
+	      openroad -no_init -exit flow/cluster/bumps.tcl > $(CLUSTER_BUMPS_BAD)/$$fault.log 2>&1; then \
+	    echo "cluster-sources-bad: the planted $$fault fault passed"; exit 1; \
+	  fi; \
+	  grep "bumps: FAIL $$copy" $(CLUSTER_BUMPS_BAD)/$$fault.log || { cat $(CLUSTER_BUMPS_BAD)/$$fault.log; exit 1; }; \
+	  echo "cluster-sources-bad: the planted $$fault fault was refused"; \
+	done
 
 # Drop with the bump array moved
 # Sign-off's IR check alone, on the routed cluster, with feed points drawn

@@ -8,12 +8,25 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Check the strap periods
+# A period that does not divide the array pitch would give each copy other
+# feed points on its M6 pins, and one that does not divide the bump pitch
+# would leave some pads over fewer straps of their own net.
+foreach layer {M7 M8 M9} {
+  set period [set cluster::[string tolower $layer]_period]
+  foreach pitch [list $cluster::pitch_x $cluster::pitch_y $cluster::bump_pitch] {
+    set turns [expr {$pitch / $period}]
+    if {abs($turns - round($turns)) > 1e-6} {
+      ::flow::fail "the $layer strap period of $period um does not divide $pitch um"
+    }
+  }
+}
+
 # Place straps on the bump lattice
 # Each net's straps sit a quarter period either side of a bump column or row,
 # so that a pad covers the same number of straps of its own net everywhere.
 # pdngen counts a strap's offset from the core's corner to its centre.
-lassign [cluster::partition_size] part_width part_height
-lassign [cluster::bump_phase $part_width $part_height] bump_x bump_y
+lassign $cluster::bump_phase bump_x bump_y
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set offsets {}

@@ -14,14 +14,15 @@ namespace eval cluster {
   variable partition_pattern {^u_part([0-7])$}
   variable columns 4
   variable rows 2
-  variable pitch_x 150.0
+  variable pitch_x 140.0
   variable pitch_y 100.0
 
   # Copies snap to the pitch of the layers that carry their pins, so that the
   # pins meet the top's tracks: M5 on the north edge and M4 on the west and
-  # east edges, both 0.048 um. The 150 um pitch is a whole number of M5
-  # tracks. Across rows a copy sits at most 0.024 um off the exact pitch, so
-  # no channel grows past its width.
+  # east edges, both 0.048 um. 140 um is not a whole number of tracks, so a
+  # copy stands up to half a track (0.024 um) off its exact place in either
+  # axis, and two neighbours stand 140 um apart within one track. A channel
+  # is therefore its nominal width within 0.048 um.
   variable snap_x 0.048
   variable snap_y 0.048
 
@@ -32,9 +33,11 @@ namespace eval cluster {
   variable legalize_reach {150 60}
 
   # Register fences beside the partitions, at the edges and in the north strip
-  # A channel holds the result stage of the partition on its west and the
-  # input stage of the one on its east, so each takes under half of it.
-  variable beside_width 3.8
+  # A column channel holds the result stage of the partition on its west and
+  # the input stage of the one on its east, each in a fence of two scan flops
+  # (1.35 um) side by side. What the fences and keep-outs leave in the middle
+  # is the clock's slot for its trunk drop, taps and delay chains.
+  variable beside_width 3.0
   variable beside_reach 10.0
   variable edge_width 10.0
   variable north_width 240.0
@@ -49,16 +52,27 @@ namespace eval cluster {
   variable north_step 0.48
 
   # Bumps
+  # The chip's bump grid, in the cluster's frame: columns at x = 0 mod 50 um
+  # and the first VDD bump at (0, 55), so VDD rows at y = 55, 155, 255 and
+  # VSS rows at 5, 105, 205. The grid does not follow the array.
   variable bump_pitch 50.0
   variable bump_pad 16.0
+  variable bump_phase {0.0 55.0}
   variable source_points 3
+
+  # Planned bump phase of each copy
+  # Offset of a copy's centre from the nearest bump column (x, by column) and
+  # from the nearest VDD row (y, by row), in um.
+  variable planned_phase_x {15.0 5.0 -5.0 -15.0}
+  variable planned_phase_y {25.0 25.0}
 
   # Straps
   # Each net repeats every strap period, and the two nets stand half a
-  # period apart. Both periods divide the bump pitch. M8 and M9 carry only
-  # the grid and stand at their widest with the 1 um spacing that wide
-  # metal needs. M7 also carries signals over the partitions, so its straps
-  # are kept sparser.
+  # period apart. Every period divides both the bump pitch (50 um) and the
+  # array pitch (140 um), so each copy's M6 pins meet the M7 straps at the
+  # same places in its own frame. M8 and M9 carry only the grid and stand at
+  # their widest with the 1 um spacing that wide metal needs. M7 also
+  # carries signals over the partitions, so its straps are kept sparser.
   variable m7_period 10.0
   variable m7_width 0.544
   variable m8_period 5.0
@@ -67,6 +81,11 @@ namespace eval cluster {
   variable m9_width 1.5
 
   # Lower left corner of the array, centred in the outline
+  # Because 140 mod 50 = 40, the four column centres always span 30 um of
+  # bump phase. Centred on a bump column they sit at 15, 5, -5 and -15 um
+  # from it, the smallest worst offset that any place gives. The drop grows
+  # with the offset: 1.46% VDD on the bumps (w03), 1.69% 15 um off (c08-x15)
+  # and 1.743% half a pitch off (w03-half).
   proc array_origin {part_width part_height} {
     variable width
     variable height
@@ -89,17 +108,6 @@ namespace eval cluster {
     set column [expr {$p % $columns}]
     set row [expr {$p / $columns}]
     return [list [expr {$x0 + $column * $pitch_x}] [expr {$y0 + ($rows - 1 - $row) * $pitch_y}]]
-  }
-
-  # Bump lattice: a column through the middle of each copy and a VDD row
-  # half a bump pitch below its middle, so that every copy sits on the same
-  # bumps. Returns the first VDD bump at or above the cluster's origin.
-  proc bump_phase {part_width part_height} {
-    variable bump_pitch
-    lassign [array_origin $part_width $part_height] x0 y0
-    set x [expr {fmod($x0 + $part_width / 2.0, $bump_pitch)}]
-    set y [expr {fmod($y0 + $part_height / 2.0 - $bump_pitch / 2.0, 2 * $bump_pitch)}]
-    return [list $x $y]
   }
 
   # Boundary hold budget
