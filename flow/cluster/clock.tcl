@@ -84,11 +84,14 @@ dict for {p iterm} $partition_pins {
   dict set pin_x $p [::flow::um [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
-# Create a clock buffer and its output net
+# Create a clock buffer centred on x, and its output net
+# A column channel's free slot is centred on the channel, so a buffer and the
+# delay chain stacked on it later must be centred there too.
 proc ::cluster::clock_buffer {name master x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [::flow::dbu $x] [::flow::dbu $y]
+  set cell [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $cell $name]
+  $inst setLocation [expr {[::flow::dbu $x] - [$cell getWidth] / 2}] [::flow::dbu $y]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
@@ -100,7 +103,7 @@ proc ::cluster::clock_buffer {name master x y input} {
 # Build the north trunk
 # The root stands under the clk pin. Stops follow the north strip each way,
 # over every channel, strip and row 0 clk pin.
-set trunk_cell BUFx12f_ASAP7_75t_L
+set trunk_cell $::cluster::clock_cell
 set root_net [::cluster::clock_buffer clk_trunk_root $trunk_cell $middle $north_y $clock_net]
 set north_stops [lsort -real -unique [concat $columns_x [dict values $pin_x]]]
 set north_nets [dict create $middle $root_net]
@@ -191,7 +194,7 @@ foreach iterm $registers {
 
 # Give each stop's registers a tap, for the tree builder to fill in
 set tap_nets {}
-set tap_cell BUFx12f_ASAP7_75t_L
+set tap_cell $::cluster::clock_cell
 foreach key [lsort -index 0 -real [dict keys $taps]] {
   lassign $key x y
   if {$y == $north_y} {

@@ -45,6 +45,9 @@ namespace eval cluster {
   variable control_depth 3.24
   variable mid_gap 0.54
 
+  # Clock trunk and taps
+  variable clock_cell BUFx12f_ASAP7_75t_L
+
   # Pins
   variable side_layer M4
   variable north_layer M5
