@@ -4,7 +4,7 @@
 # CHECK_ODB names a placed database and CHECK_VARS the flow's settings
 # (vars.tcl of the same run, from the flow's vars target). CHECK_FAULT plants
 # one fault in memory before the checks, to show that they fail: pin,
-# orientation, halo or chain at either level, channel at the cluster.
+# orientation, halo or chain at either level, channel or slot at the cluster.
 set passed 0
 set failed 0
 
@@ -72,8 +72,7 @@ set targets {
   spmv_cluster {
     macro spmv_partition
     ratio {2.45 2.55}
-    channel {4.0 12.0}
-    pitch {150.0 100.0 0.3}
+    channel_max 12.0
     max_layer M7
     supply_layer M9
     chains 9
@@ -85,6 +84,15 @@ if {![dict exists $targets $top]} {
 }
 set target [dict get $targets $top]
 set macro_master [dict get $target macro]
+
+# Read the cluster's floorplan settings
+if {$top eq "spmv_cluster"} {
+  set settings [file join [file dirname [info script]] .. flow cluster setup.tcl]
+  if {[catch {source $settings} message]} {
+    report inputs 0 "cannot read $settings: $message"
+    finish
+  }
+}
 
 # Collect the macros
 set macros {}
@@ -131,6 +139,18 @@ switch $fault {
         break
       }
     }
+  }
+  slot {
+    set region [$block findRegion merger_near0]
+    if {$region eq "NULL" || ![llength [$region getBoundaries]]} {
+      report inputs 0 "no fence merger_near0 to widen"
+      finish
+    }
+    set box [lindex [$region getBoundaries] 0]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    odb::dbBox_destroy $box
+    odb::dbBox_create $region $x0 $y0 [expr {$x1 + 2 * $dbu}] $y1
+    puts "check: fault planted: merger_near0 widened 2 um into its channel"
   }
   channel {
     set inst [lindex $macros 1]
@@ -369,9 +389,26 @@ if {$top eq "spmv_cluster"} {
 }
 
 # Partition array and channels
-# Copies stand on a 150 x 100 um pitch, snapped to the track grid, so the
-# gaps between them are the channels.
+# Copies stand on the flow's pitch, each snapped to the track grid, so two
+# neighbours may stand up to a track off it. The gaps between them are the
+# channels. Each is at most the specification's 12 um, and at least as wide
+# as its contents: a column channel holds two register fences, two keep-outs
+# and the clock's slot of two trunk buffers side by side, and a row channel
+# a keep-out, the control fence over row 1's pins and row 0's keep-out.
 if {$top eq "spmv_cluster"} {
+  set clock_master [[ord::get_db] findMaster $::cluster::clock_cell]
+  if {$clock_master eq "NULL"} {
+    report inputs 0 "no master $::cluster::clock_cell for the clock slot"
+    finish
+  }
+  set slot_need [expr {2 * [um [$clock_master getWidth]]}]
+  set column_need [expr {2 * $::cluster::beside_width + 2 * [um $halo_x] + $slot_need}]
+  set row_need [expr {2 * [um $halo_y] + $::cluster::control_depth}]
+  set channel_high [dict get $target channel_max]
+  set pitch_x $::cluster::pitch_x
+  set pitch_y $::cluster::pitch_y
+  set tolerance [expr {max($::cluster::snap_x, $::cluster::snap_y) + 1e-6}]
+
   set lefts {}
   set bottoms {}
   foreach inst $macros {
@@ -379,47 +416,126 @@ if {$top eq "spmv_cluster"} {
     lappend lefts [um [$box xMin]]
     lappend bottoms [um [$box yMin]]
   }
-  lassign [dict get $target pitch] pitch_x pitch_y tolerance
-  lassign [dict get $target channel] channel_low channel_high
-  set gaps {}
   set pitch_ok 1
   set lefts [lsort -real -unique $lefts]
   set bottoms [lsort -real -unique $bottoms]
   foreach {list pitch} [list $lefts $pitch_x $bottoms $pitch_y] {
     for {set i 1} {$i < [llength $list]} {incr i} {
-      if {abs([lindex $list $i] - [lindex $list [expr {$i - 1}]] - $pitch) > 2 * $tolerance} {
+      if {abs([lindex $list $i] - [lindex $list [expr {$i - 1}]] - $pitch) > $tolerance} {
         set pitch_ok 0
       }
     }
   }
   report array [expr {$pitch_ok && [llength $lefts] == 4 && [llength $bottoms] == 2}] \
-    "[llength $lefts] columns at x [lmap v $lefts {format %.3f $v}], [llength $bottoms] rows at y [lmap v $bottoms {format %.3f $v}]"
-  set channel_ok 1
+    [format "pitch %.0f x %.0f um within %.3f, %d columns at x %s, %d rows at y %s" $pitch_x $pitch_y $tolerance \
+      [llength $lefts] [lmap v $lefts {format %.3f $v}] [llength $bottoms] [lmap v $bottoms {format %.3f $v}]]
+
+  # Pair each copy with its east and north neighbours
+  set column_pairs {}
+  set row_pairs {}
   foreach inst $macros {
     set box [$inst getBBox]
     foreach other $macros {
       set obox [$other getBBox]
-      if {[$obox xMin] > [$box xMax] && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
-        set gap [um [expr {[$obox xMin] - [$box xMax]}]]
-        if {$gap <= $channel_high + $pitch_x / 2} {
-          lappend gaps [format %.2f $gap]
-        }
+      if {[$obox xMin] > [$box xMax] && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin] &&
+          [um [expr {[$obox xMin] - [$box xMax]}]] <= $channel_high + $pitch_x / 2} {
+        lappend column_pairs [list $inst $other]
       }
-      if {[$obox yMin] > [$box yMax] && [$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin]} {
-        set gap [um [expr {[$obox yMin] - [$box yMax]}]]
-        if {$gap <= $channel_high + $pitch_y / 2} {
-          lappend gaps [format %.2f $gap]
-        }
+      if {[$obox yMin] > [$box yMax] && [$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin] &&
+          [um [expr {[$obox yMin] - [$box yMax]}]] <= $channel_high + $pitch_y / 2} {
+        lappend row_pairs [list $inst $other]
       }
     }
   }
-  foreach gap $gaps {
-    if {$gap < $channel_low || $gap > $channel_high} {
+  set channel_ok [expr {[llength $column_pairs] == 6 && [llength $row_pairs] == 4}]
+  set column_gaps {}
+  foreach pair $column_pairs {
+    lassign $pair west east
+    set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    lappend column_gaps [format %.3f $gap]
+    if {$gap < $column_need || $gap > $channel_high} {
       set channel_ok 0
     }
   }
-  set gaps [lsort -real -unique $gaps]
-  report channels [expr {$channel_ok && [llength $gaps]}] "widths $gaps um, window $channel_low to $channel_high"
+  set row_gaps {}
+  foreach pair $row_pairs {
+    lassign $pair south north
+    set gap [um [expr {[[$north getBBox] yMin] - [[$south getBBox] yMax]}]]
+    lappend row_gaps [format %.3f $gap]
+    if {$gap < $row_need || $gap > $channel_high} {
+      set channel_ok 0
+    }
+  }
+  report channels $channel_ok [format "columns %s um, at least %.3f; rows %s um, at least %.3f; at most %.0f" \
+    [lsort -real -unique $column_gaps] $column_need [lsort -real -unique $row_gaps] $row_need $channel_high]
+
+  # Free slot in each column channel
+  # The slot is the free width around the channel's middle line, between the
+  # fences that stand in the channel and the two keep-outs, at the narrowest
+  # height. The clock's trunk drop, taps and delay chains stand in it.
+  set fence_boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set slot_ok [expr {[llength $column_pairs] == 6 && [llength $fence_boxes] > 0}]
+  set slots {}
+  foreach pair [lsort -command {apply {{a b} {
+      set ba [[lindex $a 0] getBBox]
+      set bb [[lindex $b 0] getBBox]
+      expr {[$ba yMin] != [$bb yMin] ? [$bb yMin] - [$ba yMin] : [$ba xMin] - [$bb xMin]}}}} $column_pairs] {
+    lassign $pair west east
+    set wbox [$west getBBox]
+    set ebox [$east getBBox]
+    set x0 [expr {[$wbox xMax] + $halo_x}]
+    set x1 [expr {[$ebox xMin] - $halo_x}]
+    set y0 [expr {max([$wbox yMin], [$ebox yMin])}]
+    set y1 [expr {min([$wbox yMax], [$ebox yMax])}]
+    set middle [expr {($x0 + $x1) / 2}]
+    set blockers {}
+    set cuts [list $y0 $y1]
+    foreach box $fence_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} {
+        lappend blockers $box
+        lappend cuts [expr {max($by0, $y0)}] [expr {min($by1, $y1)}]
+      }
+    }
+    set cuts [lsort -integer -unique $cuts]
+    set narrowest ""
+    set crossed 0
+    for {set i 1} {$i < [llength $cuts]} {incr i} {
+      set y [expr {([lindex $cuts [expr {$i - 1}]] + [lindex $cuts $i]) / 2.0}]
+      set low $x0
+      set high $x1
+      foreach box $blockers {
+        lassign $box bx0 by0 bx1 by1
+        if {$by0 >= $y || $by1 <= $y} {
+          continue
+        }
+        if {$bx0 < $middle && $bx1 > $middle} {
+          set low $middle
+          set high $middle
+          set crossed 1
+        } elseif {$bx1 <= $middle} {
+          set low [expr {max($low, $bx1)}]
+        } else {
+          set high [expr {min($high, $bx0)}]
+        }
+      }
+      set width [um [expr {$high - $low}]]
+      if {$narrowest eq "" || $width < $narrowest} {
+        set narrowest $width
+      }
+    }
+    lappend slots [format "%s-%s %.3f%s" [$west getName] [$east getName] $narrowest \
+      [expr {$crossed ? " (a fence crosses the middle)" : ""}]]
+    if {$narrowest < $slot_need} {
+      set slot_ok 0
+    }
+  }
+  report free_slot $slot_ok [format "%s um, at least %.3f (two %s)" [join $slots ", "] $slot_need $::cluster::clock_cell]
 }
 
 # Fences

@@ -14,7 +14,7 @@ CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
 .PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
         cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-bumps cluster-sources cluster-sources-bad cluster-ir-moved \
-        cluster-check cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad \
+        cluster-check cluster-check-bad cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad \
         cluster-picture
 
 # Partition ports
@@ -196,14 +196,27 @@ cluster-ir-moved: cluster-floorplan
 	$(SIGNOFF) run $(CLUSTER_MOVED)/cluster.toml --only ir -j 2 --out $(CLUSTER_MOVED)/signoff
 
 # Floorplan and scan targets on the placed database
-# CHECK_FAULT=pin (or orientation, halo, channel, chain) plants a fault to
-# show the check failing.
+# CHECK_FAULT=pin (or orientation, halo, channel, slot, chain) plants a fault
+# to show the check failing. The bad run narrows a column channel's clock
+# slot with a wider fence and must be refused.
+CLUSTER_CHECK_VARS = $(CLUSTER_WORK)/objects/asap7/spmv_cluster/base/vars.tcl
+
 cluster-check: cluster-place
 	rm -f $(CLUSTER_WORK)/objects/asap7/spmv_cluster/base/vars.*
 	$(CLUSTER_ORFS) vars
-	CHECK_ODB=$(CLUSTER_RESULTS)/3_place.odb \
-	  CHECK_VARS=$(CLUSTER_WORK)/objects/asap7/spmv_cluster/base/vars.tcl \
+	CHECK_ODB=$(CLUSTER_RESULTS)/3_place.odb CHECK_VARS=$(CLUSTER_CHECK_VARS) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+cluster-check-bad: cluster-place
+	rm -f $(CLUSTER_WORK)/objects/asap7/spmv_cluster/base/vars.*
+	$(CLUSTER_ORFS) vars
+	mkdir -p $(CLUSTER_WORK)/check
+	@if CHECK_FAULT=slot CHECK_ODB=$(CLUSTER_RESULTS)/3_place.odb CHECK_VARS=$(CLUSTER_CHECK_VARS) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(CLUSTER_WORK)/check/slot.log 2>&1; then \
+	  echo "cluster-check-bad: the planted fault passed"; exit 1; \
+	fi
+	@grep "FAIL free_slot" $(CLUSTER_WORK)/check/slot.log
+	@echo "cluster-check-bad: the planted fault was refused"
 
 # Constraints on the synthesized netlist
 cluster-early: cluster-synth
