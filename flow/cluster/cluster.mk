@@ -8,13 +8,13 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(CLUSTER_THREADS)
 
 # Planned partition outline, used until the partition's abstract exists
-CLUSTER_PARTITION_WIDTH ?= 140
-CLUSTER_PARTITION_HEIGHT ?= 96
+CLUSTER_PARTITION_WIDTH ?= 128.412
+CLUSTER_PARTITION_HEIGHT ?= 91.260
 CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
 .PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
-        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-bumps cluster-sources cluster-ir-moved \
-        cluster-check cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad \
+        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-bumps cluster-sources cluster-sources-bad cluster-ir-moved \
+        cluster-check cluster-check-bad cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad \
         cluster-picture
 
 # Partition ports
@@ -146,7 +146,9 @@ cluster-views: cluster-final
 	                        CORNERS=$$corner CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) || exit 1; \
 	                done'
 
-# Bump map and supply feed points
+# Bump map, supply feed points and the table of each copy
+# The bump script holds every copy to its planned bump phase and to the first
+# copy's feed points, and stops on a difference.
 cluster-bumps: cluster-floorplan
 	BUMPS_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb BUMPS_OUT=$(CLUSTER_WORK)/bumps \
 	  openroad -no_init -exit flow/cluster/bumps.tcl
@@ -160,6 +162,21 @@ cluster-sources: cluster-bumps
 	  echo "cluster-sources: signoff/cluster_sources.toml differs from $(CLUSTER_WORK)/bumps/power_sources.toml;"; \
 	  echo "  copy it over and commit it with the floorplan change"; exit 1; \
 	fi
+
+# Plant a wrong planned phase, then a moved copy, and expect both refused
+CLUSTER_BUMPS_BAD = $(CLUSTER_WORK)/bumps_bad
+
+cluster-sources-bad: cluster-floorplan
+	@mkdir -p $(CLUSTER_BUMPS_BAD)
+	@for case in phase:u_part1 copy:u_part5; do \
+	  fault=$${case%%:*}; copy=$${case#*:}; \
+	  if BUMPS_FAULT=$$fault BUMPS_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb BUMPS_OUT=$(CLUSTER_BUMPS_BAD)/$$fault \
+	      openroad -no_init -exit flow/cluster/bumps.tcl > $(CLUSTER_BUMPS_BAD)/$$fault.log 2>&1; then \
+	    echo "cluster-sources-bad: the planted $$fault fault passed"; exit 1; \
+	  fi; \
+	  grep "bumps: FAIL $$copy" $(CLUSTER_BUMPS_BAD)/$$fault.log || { cat $(CLUSTER_BUMPS_BAD)/$$fault.log; exit 1; }; \
+	  echo "cluster-sources-bad: the planted $$fault fault was refused"; \
+	done
 
 # Drop with the bump array moved
 # Sign-off's IR check alone, on the routed cluster, with feed points drawn
@@ -179,14 +196,27 @@ cluster-ir-moved: cluster-floorplan
 	$(SIGNOFF) run $(CLUSTER_MOVED)/cluster.toml --only ir -j 2 --out $(CLUSTER_MOVED)/signoff
 
 # Floorplan and scan targets on the placed database
-# CHECK_FAULT=pin (or orientation, halo, channel, chain) plants a fault to
-# show the check failing.
+# CHECK_FAULT=pin (or orientation, halo, channel, slot, chain) plants a fault
+# to show the check failing. The bad run narrows a column channel's clock
+# slot with a wider fence and must be refused.
+CLUSTER_CHECK_VARS = $(CLUSTER_WORK)/objects/asap7/spmv_cluster/base/vars.tcl
+
 cluster-check: cluster-place
 	rm -f $(CLUSTER_WORK)/objects/asap7/spmv_cluster/base/vars.*
 	$(CLUSTER_ORFS) vars
-	CHECK_ODB=$(CLUSTER_RESULTS)/3_place.odb \
-	  CHECK_VARS=$(CLUSTER_WORK)/objects/asap7/spmv_cluster/base/vars.tcl \
+	CHECK_ODB=$(CLUSTER_RESULTS)/3_place.odb CHECK_VARS=$(CLUSTER_CHECK_VARS) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+cluster-check-bad: cluster-place
+	rm -f $(CLUSTER_WORK)/objects/asap7/spmv_cluster/base/vars.*
+	$(CLUSTER_ORFS) vars
+	mkdir -p $(CLUSTER_WORK)/check
+	@if CHECK_FAULT=slot CHECK_ODB=$(CLUSTER_RESULTS)/3_place.odb CHECK_VARS=$(CLUSTER_CHECK_VARS) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(CLUSTER_WORK)/check/slot.log 2>&1; then \
+	  echo "cluster-check-bad: the planted fault passed"; exit 1; \
+	fi
+	@grep "FAIL free_slot" $(CLUSTER_WORK)/check/slot.log
+	@echo "cluster-check-bad: the planted fault was refused"
 
 # Constraints on the synthesized netlist
 cluster-early: cluster-synth
