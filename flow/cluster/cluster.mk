@@ -8,8 +8,8 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(CLUSTER_THREADS)
 
 # Planned partition outline, used until the partition's abstract exists
-CLUSTER_PARTITION_WIDTH ?= 128.412
-CLUSTER_PARTITION_HEIGHT ?= 91.260
+CLUSTER_PARTITION_WIDTH ?= 129.708
+CLUSTER_PARTITION_HEIGHT ?= 92.34
 CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
 .PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
