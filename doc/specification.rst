@@ -391,24 +391,41 @@ Partition outline
 and memories, counting each flip-flop as the scan twin that replaces it after
 the floorplan. On the floorplan of run p04 the cells take 3,715.6 um2, with
 3,764 scan flip-flops, and the nine memories 2,528.1 um2, 6,243.7 um2 in all.
-At 53% this needs an outline of 11,780 um2, which is 128.42 x 91.73 um at
-1.4:1. The script snaps the width down to the site width (0.054 um) and the
-height down to a row pair (0.54 um), which gives 128.412 x 91.260 um (1.407:1)
-and 11,719 um2, against the specification's limit of 12,150 um2.
 
-The cells and memories fill 53.3% of the outline. Note that the script sizes
-the outline, not the core, at 53%. The core stands 0.54 um inside the outline
-on every side, and over the core the same area fills 54.4%, which is outside
-the 53% within one point that ``make metrics-partition`` accepts.
+Utilization is measured over the core, which stands one row pair (0.54 um)
+inside the outline on every side. At 53% the core must therefore hold
+6,243.7 / 0.53 = 11,780.6 um2, and at 1.4:1 the outline of width W solves
+(W - 1.08) x (W / 1.4 - 1.08) = 11,780.6 um2, which gives 129.72 x 92.66 um.
+The width lands on the top of the outline window (below). The script snaps it
+down to the site width (0.054 um) and the height down to a row pair, which
+gives the outline of run p04:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 129.708 x 92.340 um, 1.405:1
+   * - die area
+     - 11,977 um2, against the specification's limit of 12,150 um2
+   * - core
+     - 128.628 x 91.260 um, 11,738.6 um2
+   * - utilization of the core by cells and memories
+     - 53.2%
+
+The snap takes 0.32 um off the height, so the core is 42 um2 smaller than
+53% asks for and utilization comes out 0.2 points high.
+``make metrics-partition`` accepts 53% within one point.
 
 Channels
 ~~~~~~~~
 
-The pitch leaves channels of 140 - 128.412 = 11.588 um between the columns
-and 100 - 91.26 = 8.74 um between the rows. Copies snap to the 0.048 um track
+The pitch leaves channels of 140 - 129.708 = 10.292 um between the columns
+and 100 - 92.34 = 7.66 um between the rows. Copies snap to the 0.048 um track
 grid of their pin layers, and 140 um is not a whole number of tracks, so a
-copy can sit up to 0.024 um off the exact pitch. Each channel is sized by what
-it must hold:
+copy can sit up to 0.024 um off the exact pitch and a channel can be up to
+0.048 um off its nominal width. Each channel is sized by what it must hold:
 
 .. list-table::
    :header-rows: 1
@@ -418,36 +435,62 @@ it must hold:
      - Contents
      - Left free
    * - between columns
-     - 11.588 um
+     - 10.292 um
      - a 1.0 um keep-out beside each partition, the result-stage fence of the
        partition on the west and the input-stage fence of the one on the
        east, 3.0 um each
-     - about 3.6 um in the middle, for the clock
+     - about 2.3 to 2.4 um in the middle, for the clock
    * - between rows
-     - 8.74 um
+     - 7.66 um
      - a 1.0 um keep-out beside each partition and the 3.24 um control fence
        over the north pins of row 1
-     - 3.5 um
+     - 2.42 um
 
 The free slot of a column channel holds the channel's clock trunk drop, its
-taps and their delay chains, built of 0.97 um buffers at mid-row. A chain
+taps and their delay chains, built of 0.972 um buffers at mid-row. A chain
 pushed out of its slot spreads and arrives late (run w02, where a chain spread
 from 2.2 to 6.4 um and its group came 57 ps late). The register fences are
-3.0 um wide, which holds two 1.35 um scan flip-flops side by side. In 1.0 they
-were 3.8 um, and a 12 um channel left about 2.4 um for the clock.
+3.0 um wide, which holds two 1.35 um scan flip-flops side by side. With the
+keep-outs they leave 10.292 - 2 x 1.0 - 2 x 3.0 = 2.29 um in the middle. Each
+fence shrinks inward to whole sites (2.916 to 2.970 um wide on a trial
+placement with the placeholder abstract), so the slot is about 2.3 to 2.4 um.
+That is as much as in 1.0, where 3.8 um fences in a 12 um channel left
+2.43 um (w03).
 
 These contents set the outline window of ``flow/partition/setup.tcl``, 128.0
-to 129.72 um wide and 88 to 96 um tall. The narrowest outline keeps a column
-channel at 12 um, the requirements' limit. The widest leaves 10.28 um, which
-holds the fences and keep-outs with a clock slot of 2.28 um, about as much as
-in 1.0.
+to 129.72 um wide and 88.0 to 94.76 um tall. The narrowest and the shortest
+outlines keep their channels at 12 um, the requirements' limit. The widest
+leaves a column channel of 10.28 um, which holds the fences and keep-outs
+with a clock slot of 2.28 um. The tallest leaves a row channel of 5.24 um,
+which holds the two keep-outs and the control fence.
+
+``scripts/check_floorplan.tcl`` holds the placed cluster to the following
+limits, reading the widths from the flow's settings. Its bad case,
+``make cluster-check-bad``, widens one fence 2 um into its slot and must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+   * - array pitch
+     - 140 x 100 um, each neighbour within 0.048 um
+   * - column channel
+     - at least 9.944 um (two fences, two keep-outs and two 0.972 um trunk
+       buffers side by side), at most 12 um
+   * - row channel
+     - at least 5.240 um, at most 12 um
+   * - free slot between the placed fences of every column channel
+     - at least 1.944 um
 
 Strips and the array's position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The array spans 3 x 140 + 128.412 = 548.412 um by 100 + 91.26 = 191.26 um and is
-centred in the cluster, so the west and east strips are 50.794 um wide and the
-north and south strips 34.37 um.
+The array spans 3 x 140 + 129.708 = 549.708 um by 100 + 92.34 = 192.34 um and
+is centred in the cluster, so the west and east strips are 50.146 um wide and
+the north and south strips 33.83 um. The copies' lower left corners stand near
+x = 50.146, 190.146, 330.146 and 470.146 um, and y = 133.83 um in row 0 and
+33.83 um in row 1.
 
 The array is centred because of the bumps. The chip's bump grid is the same as
 in 1.0 (Power grid and IR drop), with bump columns at x = 0 mod 50 um from the
@@ -509,9 +552,8 @@ it where columns 0 and 3 now have two, so they leave out the smaller
 partition's denser power and the mix of phases along the array. On that basis
 the worst column drops about 0.24% more on VDD and 0.26% more on VSS than with
 aligned bumps (1.458% and 1.412%, c08), within the top's share of 2.0%. A
-copy half a pitch off its bump columns dropped 1.743% and 1.715% (w03-half). On
-the built layout run c10 measures
-{{c10: worst drop of each column, VDD and VSS}}.
+copy half a pitch off its bump columns dropped 1.743% and 1.715% (w03-half).
+The drop measured on the built layout is in the trade table below.
 
 Outline trade
 ~~~~~~~~~~~~~
@@ -529,8 +571,8 @@ listed its ratio as a miss.
 Release 1.1 gives up equal bumps over every copy instead, which the
 requirements name only as a risk. Runs c08-x5 to c08-x45 put its cost within
 the top's share before the change was made. At a 140 um pitch a 1.4:1 outline
-at 53% leaves column channels of 10.28 to 12 um, and every strap period of the
-top grid divides the pitch. With 1.0's strips the cluster would be 612 um wide
+at 53% of its core is about 129.7 um wide and leaves column channels of about
+10.3 um, and every strap period of the top grid divides the pitch. With 1.0's strips the cluster would be 612 um wide
 (2.35:1), so the strips widen and the cluster keeps its outline.
 
 The table shows the trade. Utilization counts the cells, each flip-flop as its
@@ -568,13 +610,12 @@ static drop at a copy's supply pins, at the workload's power.
      - 46.9%
      - as c08
      - no
-   * - 128.412 x 91.260 um
-     - 1.407:1
+   * - 129.708 x 92.340 um
+     - 1.405:1
      - 140 x 100 um
-     - 11.588 and 8.74 um
-     - 54.4% (areas of p04)
-     - 1.444% to 1.693% and 1.402% to 1.671% by column, expected from
-       c08-x5 to c08-x45
+     - 10.29 and 7.66 um
+     - 53.2% (p04)
+     - {{c10: worst drop of each column, VDD and VSS}}
      - release 1.1
 
 Data flow
@@ -598,8 +639,8 @@ pins follow ``clk`` to the east, each group over a share of the edge in
 proportion to its pins.
 
 Each memory is a ``fakeregfile_128x64``, 8.36 x 33.6 um with all its signal
-pins on one long edge. The nine macros take 9 x 280.9 = 2,528 um2, about 22% of
-the 128.412 x 91.260 um outline.
+pins on one long edge. The nine macros take 9 x 280.9 = 2,528 um2, about 21% of
+the 129.708 x 92.340 um outline.
 
 Power grid and IR drop
 ----------------------
