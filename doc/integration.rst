@@ -3,7 +3,7 @@ Integrating the Iloilo-SPMV cluster
 
 The accelerator places sixteen Iloilo-SPMV clusters, one for each HBM channel
 group. A cluster (``spmv_cluster``) is a hard macro of 650 x 260 um that holds
-eight copies of the partition ``spmv_partition`` (128.412 x 91.260 um) in four
+eight copies of the partition ``spmv_partition`` (129.708 x 92.340 um) in four
 columns and two rows at a pitch of 140 x 100 um, with the stream distributor,
 the result merger, the APB register block and the memory test controller in
 the strips around them. Band and vector streams enter on the west edge,
@@ -350,10 +350,14 @@ cluster's edges without a gap.
 The partition pitch of 140 um is not a multiple of the 50 um bump period, so
 each column of copies stands at its own phase to the bump columns and under
 its own bumps. The array is centred in the cluster, which keeps every column
-within 15 um of a bump column. Both rows stand alike, with VDD bumps 20.6 um
-and VSS bumps 70.6 um above each copy's lower edge. The positions below are
-nominal, and a copy can sit up to 0.024 um off them because copies snap to the
-track grid.
+within 15 um of a bump column. The copies of row 0 have their lower edge at
+y = 133.83 um and those of row 1 at 33.83 um, so both rows stand alike, with
+VDD bumps 21.17 um and VSS bumps 71.17 um above each copy's lower edge. The
+positions below are nominal, and a copy can sit up to 0.024 um off them
+because copies snap to the track grid. A bump counts as over a copy when its
+centre is inside the copy's outline. The bump columns at x = 50 and 600 um
+stand 0.146 um outside columns 0 and 3, more than a copy can move when it
+snaps.
 
 .. list-table::
    :header-rows: 1
@@ -366,27 +370,27 @@ track grid.
      - Bumps over each copy
    * - 0
      - ``u_part0``, ``u_part4``
-     - 50.794 um
+     - 50.146 um
      - 100 um, 15 um west of the centre
-     - 49.2 and 99.2 um
+     - 49.854 and 99.854 um
      - 4
    * - 1
      - ``u_part1``, ``u_part5``
-     - 190.794 um
+     - 190.146 um
      - 250 um, 5 um west of the centre
-     - 9.2, 59.2 and 109.2 um
+     - 9.854, 59.854 and 109.854 um
      - 6
    * - 2
      - ``u_part2``, ``u_part6``
-     - 330.794 um
+     - 330.146 um
      - 400 um, 5 um east of the centre
-     - 19.2, 69.2 and 119.2 um
+     - 19.854, 69.854 and 119.854 um
      - 6
    * - 3
      - ``u_part3``, ``u_part7``
-     - 470.794 um
+     - 470.146 um
      - 550 um, 15 um east of the centre
-     - 29.2 and 79.2 um
+     - 29.854 and 79.854 um
      - 4
 
 Every strap period of the top grid divides the array pitch, so the grid feeds
