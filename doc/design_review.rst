@@ -355,8 +355,12 @@ no flow was run.
        flip-flops side by side, and each channel's width follows from its
        contents. The outline window is 128.0 to 129.72 um wide, so a column
        channel holds the fences, the keep-outs and a clock slot of at least
-       2.28 um. The built outline leaves about 3.6 um.
-     - ``scripts/check_floorplan.tcl`` (channel widths and the free slot),
+       2.28 um. The built outline, 129.708 um wide (p04), leaves a
+       10.292 um channel and a slot of about 2.3 to 2.4 um once the fences
+       shrink to whole sites, against the 1.944 um of two trunk buffers side
+       by side.
+     - ``scripts/check_floorplan.tcl`` (channel widths and the free slot)
+       with its bad case ``make cluster-check-bad``, and
        ``make metrics-cluster`` (port-register clock within 30 ps) on the
        routed cluster of run c10
    * - V2
