@@ -302,8 +302,9 @@ at the bumps. On release 1.0's layout the static drop at the workload's
 power is 1.457% on VDD and 1.410% on VSS in the top and 0.272% and 0.243%
 inside a partition (run w03), 1.73% in all against 3% / 1.25 = 2.4%. On
 release 1.1's layout the drop in the top differs from one column of copies to
-the next (Bump plan), and inside a partition it is
-{{p04: partition drop, VDD and VSS}}.
+the next (Bump plan), and inside a partition run p04 gives 0.494% on VDD and
+0.413% on VSS, over the partition's 0.4% share at one clock buffer. That miss is
+open (``signoff/pending``).
 
 Bump plan
 ---------
@@ -398,8 +399,8 @@ every copy at the same points on its M6 pins, and only the bumps above differ.
 The drop expected for each column, from release 1.0's runs with the bump array
 moved, is derived under Floorplan in ``doc/specification.rst``. The worst is
 1.693% on VDD in column 3 and 1.671% on VSS in column 0, within the top's
-share of 2.0%. Run c10 measures
-{{c10: worst drop of each column, VDD and VSS}}.
+share of 2.0%. The drop of each column has not been measured on the 1.1
+layout yet.
 
 ``flow/cluster/bumps.tcl`` (``make cluster-sources``) lays out the array at
 the phase above and writes the feed points for ``signoff/cluster_sources.toml``,

@@ -220,3 +220,13 @@ dash means the stage did not produce the figure.
      - 0 judged markers
      - 4,990 (cluster)
      - ``w03_whole_signoff.rst``
+   * - p04
+     - partition
+     - 1.4:1 outline (129.708 x 92.340 um), GDS, abstract and a whole sign-off run: SIGNOFF FAIL on slew, hold, port skew and IR drop
+     - +77.2
+     - 0
+     - -7.0
+     - 0
+     - 0 judged markers
+     - 4,204
+     - ``p04_partition_1p4.rst``

@@ -18,6 +18,17 @@ partition's own picture is in `doc/images/partition_routed.png`.
 
 ## Status
 
+Release 1.1 is in progress on `main`. It moves the partition to a 1.4:1
+outline on a 140 x 100 um array pitch, inside the same 650 x 260 um cluster
+and bump grid. The partition flow now gives 129.708 x 92.340 um (1.405:1,
+53.2% of the core), and `make metrics-partition` passes on it, but its first
+sign-off run (p04, `runs/p04_partition_1p4.rst`) fails on clock slew, hold
+(-7.0 ps at FF), port-register skew and IR drop (0.494% against 0.4%), which
+are listed in `signoff/pending`. The cluster at the new pitch has not been
+routed. Until release 1.1 passes, the released design is release 1.0 below,
+built from commit `4fb90e0` (tag `v1.0`), whose layouts are those of run w03.
+The rest of this page describes release 1.0.
+
 The RTL is frozen at commit `f77a9d2` (run record `runs/rtl_freeze.rst`).
 
 Run w03 is a whole `make signoff` from a fresh clone (every layout stage on
@@ -178,6 +189,8 @@ else is fetched.
 | `make cluster-gds` | the cluster to GDS |
 | `make cluster-eco` | the repair on the routed cluster, part of `make cluster-gds` |
 | `make check-floorplan`, `make cluster-check` | the floorplan and scan targets on a placed database |
+| `make cluster-sources`, `make cluster-sources-bad` | the bump feed points for sign-off and the per-copy table of bump phases and feed points, and its bad case |
+| `make cluster-check-bad` | the cluster's floorplan check with the clock slot narrowed, which must fail |
 | `make xcheck`, `make scan-shift`, `make scan-shift-cluster` | the four-state reset check and the scan shift simulations |
 | `make flat-timing` | timing across the hierarchy at SS and FF in both modes, and the stage count of each copy |
 | `make metrics-partition`, `make metrics-cluster` | SLVT share, utilization, outline, channels and port register clocks |
