@@ -230,3 +230,13 @@ dash means the stage did not produce the figure.
      - 0 judged markers
      - 4,204
      - ``p04_partition_1p4.rst``
+   * - c10
+     - cluster
+     - placement, clock tree and global route on p04's abstract at the 140 x 100 um pitch
+     - +2.3 (tree stage)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``c10_cluster_140_pitch.rst``
