@@ -13,7 +13,7 @@ CLUSTER_PARTITION_HEIGHT ?= 96
 CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
 .PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
-        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-bumps cluster-sources cluster-ir-moved \
+        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-views-bad port-arcs cluster-bumps cluster-sources cluster-ir-moved \
         cluster-check cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad \
         cluster-picture
 
@@ -133,18 +133,59 @@ cluster-gds: cluster-final
 	    -out $(CLUSTER_RESULTS)/6_final.gds \
 	    -- $(CLUSTER_ORFS) do-gds
 
-# Hand-off views, one session a corner
+# Hand-off views, early and late at each corner, one session a view
+# Each session times the final layout with the constraints' OCV and writes one
+# view: the early view holds the early clock to output and the late view the
+# late one, for the chip to read with read_liberty -min and -max. The layout
+# can be taken from another run with CLUSTER_VIEWS_ODB and CLUSTER_VIEWS_SPEF.
 CLUSTER_HANDOFF = build/handoff/cluster
-CLUSTER_VIEWS = $(foreach corner,slow typical fast,$(CLUSTER_HANDOFF)/spmv_cluster_$(corner).lib)
+CLUSTER_VIEW_CORNERS = slow typical fast
+CLUSTER_VIEWS = $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(foreach side,early late,\
+                  $(CLUSTER_HANDOFF)/spmv_cluster_$(corner)_$(side).lib))
+CLUSTER_VIEWS_ODB ?= $(CLUSTER_RESULTS)/6_final.odb
+CLUSTER_VIEWS_SPEF ?= $(CLUSTER_RESULTS)/6_final.spef
+CLUSTER_VIEWS_LAYOUT = VIEWS_ODB=$(CLUSTER_VIEWS_ODB) VIEWS_SPEF=$(CLUSTER_VIEWS_SPEF)
 
 cluster-views: cluster-final
 	@$(CLUSTER_STAGE) views $(CLUSTER_STAMPS)/views \
-	    -in $(CLUSTER_STAMPS)/final $(CLUSTER_COMMON) flow/cluster/abstract.tcl constraints/cluster.func.sdc \
+	    -in $(CLUSTER_VIEWS_ODB) $(CLUSTER_VIEWS_SPEF) $(CLUSTER_COMMON) flow/cluster/abstract.tcl \
+	        constraints/cluster.func.sdc \
+	        $(wildcard build/partition/abstract/spmv_partition_typical.lib) \
 	    -out $(CLUSTER_HANDOFF)/spmv_cluster.lef $(CLUSTER_HANDOFF)/spmv_cluster.v $(CLUSTER_VIEWS) \
-	    -- bash -c 'for corner in slow typical fast; do \
-	                    $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	                        CORNERS=$$corner CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) || exit 1; \
-	                done'
+	    -- bash -c 'for corner in $(CLUSTER_VIEW_CORNERS); do for side in early late; do \
+	                    $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/abstract.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$side \
+	                        CORNERS=$$corner VIEW_SIDE=$$side CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) \
+	                        $(CLUSTER_VIEWS_LAYOUT) || exit 1; \
+	                done; done'
+
+# The port arcs of the views against flat timing
+# Fails when a view reads better than flat timing of the same layout by more
+# than 1 ps. The netlists and parasitics are sign-off's, as for flat timing.
+PORT_ARCS_VIEWS ?= $(CLUSTER_HANDOFF)
+PORT_ARCS_WORK ?= build/port_arcs
+PORT_ARCS_THREADS ?= 3
+PORT_ARCS_INPUTS = --partition-netlist $(or $(FLAT_PARTITION_NETLIST),build/signoff/partition/layout/final.v) \
+                   --partition-spef-dir $(or $(FLAT_PARTITION_SPEF_DIR),build/signoff/partition/parasitics) \
+                   --cluster-netlist $(or $(FLAT_CLUSTER_NETLIST),build/signoff/cluster/layout/final.v) \
+                   --cluster-spef-dir $(or $(FLAT_CLUSTER_SPEF_DIR),build/signoff/cluster/parasitics) \
+                   --threads $(PORT_ARCS_THREADS)
+
+port-arcs:
+	$(PYTHON) scripts/handoff/port_arcs.py $(PORT_ARCS_INPUTS) --views $(PORT_ARCS_VIEWS) --work $(PORT_ARCS_WORK)
+
+# The bad case: views written the 1.0 way
+# One view a corner from write_timing_model alone, as release 1.0 wrote them,
+# read as both the early and the late view. This succeeds only when the check
+# runs and refuses them.
+CLUSTER_VIEWS_BAD = build/handoff_bad/cluster
+
+cluster-views-bad:
+	for corner in $(CLUSTER_VIEW_CORNERS); do \
+	    $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/abstract.tcl RUN_LOG_NAME_STEM=views_bad_$$corner \
+	        CORNERS=$$corner VIEW_SIDE=single CLUSTER_HANDOFF=$(CLUSTER_VIEWS_BAD) $(CLUSTER_VIEWS_LAYOUT) || exit 1; \
+	done
+	$(PYTHON) scripts/handoff/port_arcs.py $(PORT_ARCS_INPUTS) --views $(CLUSTER_VIEWS_BAD) --single \
+	    --work $(PORT_ARCS_WORK)/bad --expect-fail
 
 # Bump map and supply feed points
 cluster-bumps: cluster-floorplan
