@@ -44,7 +44,9 @@ if {$side eq "single"} {
   return
 }
 
-namespace eval ::views {}
+namespace eval ::views {
+  variable partition_arcs {}
+}
 
 proc ::views::ps {seconds} {
   return [expr {$seconds * 1e12}]
@@ -123,6 +125,19 @@ proc ::views::at {index values x} {
   return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
+# Whether a path meets a partition
+# The partitions enter this session as their abstracts, whose arcs are
+# nominal and from the late analysis alone, so an arc whose path meets one is
+# taken from flat timing of both netlists after this session.
+proc ::views::meets_partition {end} {
+  foreach pin [[$end path] pins] {
+    if {![$pin is_top_level_port] && [[[$pin instance] cell] name] eq $::cluster::partition_cell} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Clock to output at a port: {rise ps fall ps} on one side of the analysis
 proc ::views::clock_to_output {port clock side} {
   set found {}
@@ -136,6 +151,9 @@ proc ::views::clock_to_output {port clock side} {
       ::flow::fail "the $side path from $clock to $port ends on no output delay"
     }
     dict set found $rf [ps [$end data_arrival_time]]
+    if {[meets_partition $end]} {
+      dict set ::views::partition_arcs [list output $clock $port] 1
+    }
   }
   return $found
 }
@@ -155,6 +173,9 @@ proc ::views::checks_at {port clock} {
       set data [expr {[$end data_arrival_time] - [[$path start_path] arrival]}]
       set latency [$end target_clk_delay]
       set margin [$end margin]
+      if {[meets_partition $end]} {
+        dict set ::views::partition_arcs [list input $clock $port] 1
+      }
       if {[$end min_max] eq "max"} {
         dict set found setup $rf [ps [expr {$data - $latency + $margin}]]
       } else {
@@ -332,6 +353,18 @@ dict for {kind largest} $moved {
   ::flow::say [format "%s: largest change from the writer %+.1f ps (%s, %s)" $kind $shift $pin $table]
 }
 ::flow::say "timing view $view, $side, [llength $tables] tables from the analysis with derates $early_derate and $late_derate"
+
+# List the arcs whose paths meet a partition
+# scripts/handoff/partition_arcs.py takes them from flat timing of both
+# netlists and writes them into both views of the corner.
+set listing $writer_folder/partition_arcs_${corner}_$side.txt
+set channel [open $listing w]
+foreach arc [lsort [dict keys $::views::partition_arcs]] {
+  lassign $arc kind clock port
+  puts $channel "$kind $clock {$port}"
+}
+close $channel
+::flow::say "[dict size $::views::partition_arcs] arcs meet a partition, listed in $listing"
 
 # Write the LEF and the netlist once, with the slow late view
 # Every layer up to M7 is blocked whole. The M9 straps under the bumps are

@@ -136,27 +136,41 @@ cluster-gds: cluster-final
 # Hand-off views, early and late at each corner, one session a view
 # Each session times the final layout with the constraints' OCV and writes one
 # view: the early view holds the early clock to output and the late view the
-# late one, for the chip to read with read_liberty -min and -max. The layout
-# can be taken from another run with CLUSTER_VIEWS_ODB and CLUSTER_VIEWS_SPEF.
+# late one, for the chip to read with read_liberty -min and -max. The arcs
+# whose paths meet a partition, whose abstract is nominal, are then taken from
+# flat timing of both netlists. The layout can be taken from another run with
+# CLUSTER_VIEWS_ODB, CLUSTER_VIEWS_SPEF and the netlist variables below.
 CLUSTER_HANDOFF = build/handoff/cluster
 CLUSTER_VIEW_CORNERS = slow typical fast
 CLUSTER_VIEWS = $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(foreach side,early late,\
                   $(CLUSTER_HANDOFF)/spmv_cluster_$(corner)_$(side).lib))
 CLUSTER_VIEWS_ODB ?= $(CLUSTER_RESULTS)/6_final.odb
 CLUSTER_VIEWS_SPEF ?= $(CLUSTER_RESULTS)/6_final.spef
+CLUSTER_VIEWS_NETLIST ?= $(CLUSTER_RESULTS)/6_final.v
+CLUSTER_VIEWS_PARTITION_NETLIST ?= build/partition/results/asap7/spmv_partition/base/6_final.v
+CLUSTER_VIEWS_PARTITION_SPEF ?= build/partition/results/asap7/spmv_partition/base/6_final.spef
 CLUSTER_VIEWS_LAYOUT = VIEWS_ODB=$(CLUSTER_VIEWS_ODB) VIEWS_SPEF=$(CLUSTER_VIEWS_SPEF)
+CLUSTER_VIEWS_FLAT = --views $(CLUSTER_HANDOFF) --listings $(CLUSTER_WORK)/objects/asap7/spmv_cluster/base/views \
+                     --cluster-netlist $(CLUSTER_VIEWS_NETLIST) --cluster-spef $(CLUSTER_VIEWS_SPEF) \
+                     --partition-netlist $(CLUSTER_VIEWS_PARTITION_NETLIST) \
+                     --partition-spef $(CLUSTER_VIEWS_PARTITION_SPEF) --threads $(CLUSTER_THREADS)
 
 cluster-views: cluster-final
 	@$(CLUSTER_STAGE) views $(CLUSTER_STAMPS)/views \
-	    -in $(CLUSTER_VIEWS_ODB) $(CLUSTER_VIEWS_SPEF) $(CLUSTER_COMMON) flow/cluster/abstract.tcl \
-	        constraints/cluster.func.sdc \
-	        $(wildcard build/partition/abstract/spmv_partition_typical.lib) \
+	    -in $(CLUSTER_VIEWS_ODB) $(CLUSTER_VIEWS_SPEF) $(CLUSTER_VIEWS_NETLIST) \
+	        $(CLUSTER_VIEWS_PARTITION_NETLIST) $(CLUSTER_VIEWS_PARTITION_SPEF) $(CLUSTER_COMMON) \
+	        flow/cluster/abstract.tcl constraints/cluster.func.sdc \
+	        scripts/handoff/partition_arcs.py scripts/handoff/port_arcs.py scripts/handoff/port_arcs.tcl \
+	        scripts/flat_timing/run.py $(wildcard build/partition/abstract/spmv_partition_typical.lib) \
 	    -out $(CLUSTER_HANDOFF)/spmv_cluster.lef $(CLUSTER_HANDOFF)/spmv_cluster.v $(CLUSTER_VIEWS) \
-	    -- bash -c 'for corner in $(CLUSTER_VIEW_CORNERS); do for side in early late; do \
-	                    $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/abstract.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$side \
-	                        CORNERS=$$corner VIEW_SIDE=$$side CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) \
-	                        $(CLUSTER_VIEWS_LAYOUT) || exit 1; \
-	                done; done'
+	    -- bash -c 'for corner in $(CLUSTER_VIEW_CORNERS); do \
+	                    for side in early late; do \
+	                        $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/abstract.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$side \
+	                            CORNERS=$$corner VIEW_SIDE=$$side CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) \
+	                            $(CLUSTER_VIEWS_LAYOUT) || exit 1; \
+	                    done; \
+	                    $(PYTHON) scripts/handoff/partition_arcs.py --corner $$corner $(CLUSTER_VIEWS_FLAT) || exit 1; \
+	                done'
 
 # The port arcs of the views against flat timing
 # Fails when a view reads better than flat timing of the same layout by more
