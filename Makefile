@@ -48,5 +48,5 @@ signoff:
 	scripts/signoff_all.sh
 
 # hand-off views
-handoff: cluster-views
+handoff: cluster-views cluster-handoff-sdc
 	scripts/handoff.sh

@@ -46,15 +46,26 @@ for corner in SS TT FF; do
 done
 
 # Cluster abstract and timing views
+# Each corner has an early view, for the chip's min analysis, and a late one,
+# for its max analysis.
 cluster_views=${HANDOFF_CLUSTER_VIEWS:-build/handoff/cluster}
 copy $cluster_views/spmv_cluster.lef cluster/spmv_cluster.lef "run make cluster-views"
 for corner in slow typical fast; do
-    copy $cluster_views/spmv_cluster_$corner.lib cluster/spmv_cluster_$corner.lib "run make cluster-views"
+    for side in early late; do
+        copy $cluster_views/spmv_cluster_${corner}_$side.lib cluster/spmv_cluster_${corner}_$side.lib \
+            "run make cluster-views"
+    done
 done
 
 # Cluster constraints
-for mode in func shift; do
-    copy constraints/cluster.$mode.sdc cluster/spmv_cluster.$mode.sdc "the checkout is incomplete"
+# The constraints in constraints/ take the port budgets' clock reference from
+# the sign-off tool, so the hand-off has them written from the layout with
+# the reference resolved to numbers, one SDC for each corner and mode.
+for corner in slow typical fast; do
+    for mode in func shift; do
+        copy $cluster_views/spmv_cluster_$corner.$mode.sdc cluster/spmv_cluster_$corner.$mode.sdc \
+            "run make cluster-handoff-sdc"
+    done
 done
 
 # Partition layout, netlist and parasitics
@@ -127,11 +138,13 @@ manifest=$out/MANIFEST
 mv "$manifest.new" "$manifest"
 echo "handoff: ${#files[@]} files of run $HANDOFF_RUN, commit ${commit:0:12} ($tree tree), listed in $manifest"
 
-# Load every LEF and Liberty view once
+# Load every LEF and Liberty view once, and each cluster SDC with the netlist
+# The partition's SDC still takes its clock reference from the sign-off tool,
+# so it is not loaded here.
 views=()
 for file in "${files[@]}"; do
     case $file in
-        *.lef | *.lib) views+=("$out/$file") ;;
+        *.lef | *.lib | cluster/*.sdc) views+=("$out/$file") ;;
     esac
 done
 scripts/handoff/load_check.sh "${views[@]}"

@@ -41,7 +41,7 @@ suppress_message STA 1010
 if {$side eq "single"} {
   write_timing_model -library_name spmv_cluster_$corner -cell_name spmv_cluster $folder/spmv_cluster_$corner.lib
   ::flow::say "timing view $folder/spmv_cluster_$corner.lib, written the 1.0 way"
-  return
+  exit 0
 }
 
 namespace eval ::views {
@@ -275,8 +275,9 @@ foreach entry $tables {
 # Because write_timing_model sets the derates aside, the constraints' 5% is
 # set again here and every arc of the view is taken from this analysis:
 # cells and nets 0.95 early and 1.05 late, as in constraints/cluster.func.sdc.
-# The memories' 10% has nothing to apply to at the top, since the memories sit
-# inside the partitions, whose own views carry them.
+# The memories' 10% has nothing to apply to here: the memories sit inside the
+# partitions, and an arc whose path meets a partition is taken afterwards
+# from flat timing with the constraints' derates, the memories' included.
 set early_derate 0.95
 set late_derate 1.05
 set_timing_derate -cell_delay -net_delay -early $early_derate

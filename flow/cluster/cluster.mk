@@ -13,7 +13,7 @@ CLUSTER_PARTITION_HEIGHT ?= 96
 CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
 .PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
-        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-views-bad port-arcs cluster-bumps cluster-sources cluster-ir-moved \
+        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-views-bad port-arcs cluster-handoff-sdc cluster-bumps cluster-sources cluster-ir-moved \
         cluster-check cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad \
         cluster-picture
 
@@ -172,6 +172,27 @@ cluster-views: cluster-final
 	                    $(PYTHON) scripts/handoff/partition_arcs.py --corner $$corner $(CLUSTER_VIEWS_FLAT) || exit 1; \
 	                done'
 
+# Hand-off constraints, one SDC for each mode and corner
+# The constraints take the port budgets' clock reference from the sign-off
+# tool's /opt/signoff/sdc.tcl, which the chip team does not have. Each session
+# writes them from the final layout with the reference resolved to numbers at
+# its corner, and a second session reads the result back and must give every
+# port path the constraints' slack.
+CLUSTER_HANDOFF_SDC = $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(foreach mode,func shift,\
+                        $(CLUSTER_HANDOFF)/spmv_cluster_$(corner).$(mode).sdc))
+
+cluster-handoff-sdc: cluster-final
+	@$(CLUSTER_STAGE) handoff-sdc $(CLUSTER_STAMPS)/handoff_sdc \
+	    -in $(CLUSTER_VIEWS_ODB) $(CLUSTER_VIEWS_SPEF) $(CLUSTER_COMMON) flow/cluster/handoff_sdc.tcl \
+	        constraints/cluster.func.sdc constraints/cluster.shift.sdc /opt/signoff/sdc.tcl \
+	        $(wildcard build/partition/abstract/spmv_partition_typical.lib) \
+	    -out $(CLUSTER_HANDOFF_SDC) \
+	    -- bash -c 'for corner in $(CLUSTER_VIEW_CORNERS); do for mode in func shift; do for phase in write verify; do \
+	                    $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/handoff_sdc.tcl \
+	                        RUN_LOG_NAME_STEM=handoff_sdc_$${corner}_$${mode}_$$phase CORNERS=$$corner SDC_MODE=$$mode \
+	                        SDC_PHASE=$$phase CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) $(CLUSTER_VIEWS_LAYOUT) || exit 1; \
+	                done; done; done'
+
 # The port arcs of the views against flat timing
 # Fails when a view reads better than flat timing of the same layout by more
 # than 1 ps. The netlists and parasitics are sign-off's, as for flat timing.
@@ -190,7 +211,8 @@ port-arcs:
 # The bad case: views written the 1.0 way
 # One view a corner from write_timing_model alone, as release 1.0 wrote them,
 # read as both the early and the late view. This succeeds only when the check
-# runs and refuses them.
+# runs and refuses them. Flat figures of an earlier make port-arcs on the same
+# netlists and arcs are reused.
 CLUSTER_VIEWS_BAD = build/handoff_bad/cluster
 
 cluster-views-bad:
@@ -199,7 +221,7 @@ cluster-views-bad:
 	        CORNERS=$$corner VIEW_SIDE=single CLUSTER_HANDOFF=$(CLUSTER_VIEWS_BAD) $(CLUSTER_VIEWS_LAYOUT) || exit 1; \
 	done
 	$(PYTHON) scripts/handoff/port_arcs.py $(PORT_ARCS_INPUTS) --views $(CLUSTER_VIEWS_BAD) --single \
-	    --work $(PORT_ARCS_WORK)/bad --expect-fail
+	    --work $(PORT_ARCS_WORK)/bad --flat-from $(PORT_ARCS_WORK) --expect-fail
 
 # Bump map and supply feed points
 cluster-bumps: cluster-floorplan

@@ -168,6 +168,39 @@ def run_session(args, name, corner, settings, arc_list):
     return values, unlisted
 
 
+# Flat figures of an earlier run
+# Returns its figures when its list of arcs and its inputs (by size and time)
+# are this run's, and None else.
+def reused_flat(args, corner, arc_list, inputs):
+    if not args.flat_from:
+        return None
+    folder = path(args.flat_from)
+    files = [os.path.join(folder, f"arcs_{corner}.txt"), os.path.join(folder, f"flat_{corner}", "inputs.txt"),
+             os.path.join(folder, f"flat_{corner}", "arcs.tsv")]
+    if not all(os.path.isfile(name) for name in files):
+        say(f"{corner}: no flat figures to reuse in {relative(folder)}")
+        return None
+    with open(files[0]) as old, open(arc_list) as new:
+        same_arcs = old.read() == new.read()
+    with open(files[1]) as handle:
+        same_inputs = handle.read() == "".join(f"{os.path.getsize(name)} {os.path.getmtime(name):.0f} {name}\n"
+                                               for name in inputs)
+    if not (same_arcs and same_inputs):
+        say(f"{corner}: the flat figures in {relative(folder)} are of other arcs or inputs")
+        return None
+    values = {}
+    unlisted = []
+    with open(files[2]) as handle:
+        for line in handle:
+            words = line.rstrip("\n").split("\t")
+            if words[0] == "arc" and len(words) == 6:
+                values[(words[1], words[2], words[3])] = (float(words[4]), words[5])
+            elif words[0] == "unlisted":
+                unlisted.append((words[1], words[2]))
+    say(f"{corner}: flat figures of {len(values)} arcs reused from {relative(files[2])}")
+    return values, unlisted
+
+
 # How much a view reads better than flat timing, for one quantity
 # Positive is better: an early clock to output later than flat, a late one
 # earlier, or a setup or hold requirement smaller than flat timing's.
@@ -325,19 +358,28 @@ def compare(args):
         }, arc_list)
 
         # Flat timing of the same layout
-        libraries = flat_timing.corner_libraries(corner, lists, args.work)
+        # An earlier run's flat figures serve when it measured the same arcs
+        # on the same netlists and parasitics.
         partition_spef = need(os.path.join(args.partition_spef_dir, f"{corner}.spef"), "partition SPEF")
         cluster_spef = need(os.path.join(args.cluster_spef_dir, f"{corner}.spef"), "cluster SPEF")
-        flat, unlisted = run_session(args, "flat", corner, {
-            "libs": tcl_list(libraries),
-            "netlists": tcl_list([partition_netlist, cluster_netlist]),
-            "top": "spmv_cluster",
-            "derate": "1",
-            "partition_spef": "{" + flat_timing.readable_spef(
-                partition_spef, os.path.join(args.work, "spef", f"partition_{corner}.spef")) + "}",
-            "cluster_spef": "{" + flat_timing.readable_spef(
-                cluster_spef, os.path.join(args.work, "spef", f"cluster_{corner}.spef")) + "}",
-        }, arc_list)
+        inputs = [partition_netlist, cluster_netlist, partition_spef, cluster_spef]
+        flat = reused_flat(args, corner, arc_list, inputs)
+        if flat:
+            flat, unlisted = flat
+        else:
+            libraries = flat_timing.corner_libraries(corner, lists, args.work)
+            flat, unlisted = run_session(args, "flat", corner, {
+                "libs": tcl_list(libraries),
+                "netlists": tcl_list([partition_netlist, cluster_netlist]),
+                "top": "spmv_cluster",
+                "derate": "1",
+                "partition_spef": "{" + flat_timing.readable_spef(
+                    partition_spef, os.path.join(args.work, "spef", f"partition_{corner}.spef")) + "}",
+                "cluster_spef": "{" + flat_timing.readable_spef(
+                    cluster_spef, os.path.join(args.work, "spef", f"cluster_{corner}.spef")) + "}",
+            }, arc_list)
+            with open(os.path.join(args.work, f"flat_{corner}", "inputs.txt"), "w") as handle:
+                handle.write("".join(f"{os.path.getsize(name)} {os.path.getmtime(name):.0f} {name}\n" for name in inputs))
         if unlisted:
             port, start = unlisted[0]
             raise CannotRun(f"flat timing at {corner} has paths at {len(unlisted)} ports that the views have no arc "
@@ -409,6 +451,7 @@ def main():
     parser.add_argument("--work", default="build/port_arcs", help="work folder, relative to the repository")
     parser.add_argument("--table", help="RST tables, by default port_arcs.rst in the work folder")
     parser.add_argument("--run", default="this layout", help="the run's name, for the table's caption")
+    parser.add_argument("--flat-from", help="work folder of an earlier run whose flat figures serve if they match")
     parser.add_argument("--expect-fail", action="store_true",
                         help="succeed only when the check runs and refuses the views (the bad case)")
     parser.add_argument("--threads", type=int, default=2)
