@@ -199,6 +199,7 @@ cluster-handoff-sdc: cluster-final
 PORT_ARCS_VIEWS ?= $(CLUSTER_HANDOFF)
 PORT_ARCS_WORK ?= build/port_arcs
 PORT_ARCS_THREADS ?= 3
+PORT_ARCS_RUN ?= this layout
 PORT_ARCS_INPUTS = --partition-netlist $(or $(FLAT_PARTITION_NETLIST),build/signoff/partition/layout/final.v) \
                    --partition-spef-dir $(or $(FLAT_PARTITION_SPEF_DIR),build/signoff/partition/parasitics) \
                    --cluster-netlist $(or $(FLAT_CLUSTER_NETLIST),build/signoff/cluster/layout/final.v) \
@@ -206,7 +207,8 @@ PORT_ARCS_INPUTS = --partition-netlist $(or $(FLAT_PARTITION_NETLIST),build/sign
                    --threads $(PORT_ARCS_THREADS)
 
 port-arcs:
-	$(PYTHON) scripts/handoff/port_arcs.py $(PORT_ARCS_INPUTS) --views $(PORT_ARCS_VIEWS) --work $(PORT_ARCS_WORK)
+	$(PYTHON) scripts/handoff/port_arcs.py $(PORT_ARCS_INPUTS) --views $(PORT_ARCS_VIEWS) --work $(PORT_ARCS_WORK) \
+	    --run "$(PORT_ARCS_RUN)"
 
 # The bad case: views written the 1.0 way
 # One view a corner from write_timing_model alone, as release 1.0 wrote them,
@@ -221,7 +223,8 @@ cluster-views-bad:
 	        CORNERS=$$corner VIEW_SIDE=single CLUSTER_HANDOFF=$(CLUSTER_VIEWS_BAD) $(CLUSTER_VIEWS_LAYOUT) || exit 1; \
 	done
 	$(PYTHON) scripts/handoff/port_arcs.py $(PORT_ARCS_INPUTS) --views $(CLUSTER_VIEWS_BAD) --single \
-	    --work $(PORT_ARCS_WORK)/bad --flat-from $(PORT_ARCS_WORK) --expect-fail
+	    --work $(PORT_ARCS_WORK)/bad --flat-from $(PORT_ARCS_WORK) --run "$(PORT_ARCS_RUN), views the 1.0 way" \
+	    --expect-fail
 
 # Bump map and supply feed points
 cluster-bumps: cluster-floorplan
