@@ -416,8 +416,10 @@ Views
 ``make handoff`` collects the hand-off views in ``build/handoff/`` after
 ``make signoff``, and writes ``MANIFEST`` with the size, SHA-256, run and
 commit of every file. Give the run's name as ``HANDOFF_RUN``. It then loads
-every LEF in OpenROAD and every Liberty file in OpenSTA once, and fails when
-one does not load.
+every LEF in OpenROAD, every Liberty file in OpenSTA and each of the
+cluster's SDC files in OpenSTA with the cluster's netlist, once each, and
+fails when one does not load or when a constraint is dropped while an SDC
+is read.
 
 .. list-table::
    :header-rows: 1
@@ -428,34 +430,112 @@ one does not load.
      - the cluster's layout, with the eight partitions and their memories
    * - ``cluster/spmv_cluster.lef``
      - abstract, with every layer up to M7 blocked and the supply pins on M9
-   * - ``cluster/spmv_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing views at SS, TT and FF, each written with one corner loaded and
-       without the port driver
+   * - ``cluster/spmv_cluster_slow_early.lib``, ``_slow_late.lib``,
+       ``_typical_early.lib``, ``_typical_late.lib``, ``_fast_early.lib``,
+       ``_fast_late.lib``
+     - timing views at SS, TT and FF, an early and a late view at each
+       corner, each written in a session of its own with one corner loaded
+       and without the port driver
    * - ``cluster/spmv_cluster.v``
      - the routed netlist, with the partitions as cells
    * - ``cluster/spmv_cluster_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - extracted parasitics of the top
-   * - ``cluster/spmv_cluster.func.sdc``, ``.shift.sdc``
-     - constraints by mode
+   * - ``cluster/spmv_cluster_slow.func.sdc``, ``_slow.shift.sdc``,
+       ``_typical.func.sdc``, ``_typical.shift.sdc``, ``_fast.func.sdc``,
+       ``_fast.shift.sdc``
+     - constraints by corner and mode, with the port budgets' clock
+       reference resolved to numbers (below)
    * - ``partition/spmv_partition.gds``, ``.lef``, ``_slow.lib``,
        ``_typical.lib``, ``_fast.lib``
      - the partition's layout, abstract and timing views
    * - ``partition/spmv_partition.v``, ``_SS.spef``, ``_TT.spef``,
        ``_FF.spef``, ``.func.sdc``, ``.shift.sdc``
-     - the partition's netlist, parasitics and constraints
+     - the partition's netlist, parasitics and constraints; its constraints
+       still take their clock reference from the sign-off tool and read only
+       where it is installed
    * - ``ir/``
      - the static IR maps of both nets at the peak workload, for each level
    * - ``MANIFEST``
      - the list of files above, with the run and commit of each
 
-The cluster's timing views leave out paths inside the partitions, and each
-arc holds one delay, written without the 5% OCV. Setup and hold at the ports
-therefore read better through the views than in flat timing, and the early
-clock to output reads later. The table compares a few port arcs of the w03
-views with flat timing of the same layout (``scripts/handoff/port_arcs.py``).
-Negative setup and positive hold figures are the requirement at the port.
+Early and late views
+~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Port arcs of the cluster's timing view against flat timing (ps)
+A Liberty arc holds one figure, and flat timing gives a port two: at SS,
+``clk`` to ``res_data[0]`` is 543.0 ps early and 626.7 ps late. A chip's hold
+check needs the early figure and its setup check the late one, so each corner
+has two views. Each view is written from its own analysis of the routed
+cluster with the constraints' OCV, cells and nets derated 0.95 early and
+1.05 late, and with the clock propagated, so that every arc counts the
+cluster's clock insertion delay from the ``clk`` or ``pclk`` port:
+
+* the early view's clock to output is the earliest arrival, and the late
+  view's the latest;
+* both views hold the same setup and hold requirements, each from its own
+  side of the analysis: setup is the late data against the early capture
+  clock, and hold the early data against the late capture clock, each with
+  the register's check time and without clock uncertainty;
+* a clock-to-output table reads the analysis's arrival at a 5 fF load on the
+  port, the load of the budgets, and follows the driver's slope at other
+  loads;
+* the clock tree arcs give the insertion delay to the nearest partition's
+  clock pin early and to the farthest's late.
+
+The partitions enter that analysis as their abstracts, so the arcs whose
+paths meet a partition, ``scan_in[0]`` to ``scan_in[7]``, are taken from
+flat timing of both netlists instead.
+
+Read the two views of a corner as the min and the max library of that
+corner, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -min spmv_cluster_slow_early.lib
+   read_liberty -corner slow -max spmv_cluster_slow_late.lib
+   # or: define_scene ... -liberty_min {... spmv_cluster_slow_early.lib}
+   #                    -liberty_max {... spmv_cluster_slow_late.lib}
+   set_timing_derate -cell_delay -early 1.0 [get_cells <cluster instances>]
+   set_timing_derate -cell_delay -late 1.0 [get_cells <cluster instances>]
+
+The min analysis then reads the early view's clock to output and hold
+requirements, and the max analysis the late view's clock to output and setup
+requirements. In a tool without ``-min`` and ``-max`` reading, pair the two
+views for its min and max analyses in its own way. Never read one view for
+both: at SS the late view's ``clk`` to ``res_data[0]`` is 626.7 ps and the
+early view's 543.0 ps.
+
+The views carry the OCV in their arcs, so exempt the cluster's instances
+from the chip's derate, as above. With the chip's 5% on them, the pair reads
+``clk`` to ``res_data[0]`` at 515.8 and 658.1 ps instead. Time the chip with
+propagated clocks: with an ideal clock OpenSTA takes the clock tree arcs'
+insertion delay off every clock to output, and that delay is the
+partitions' and not the port registers', so the early ``res_data[0]`` would
+read 300.4 ps.
+
+Port arcs against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-arcs`` (``scripts/handoff/port_arcs.py``) compares every arc of
+every view with flat timing of the same layout: both netlists with their
+parasitics, as ``make flat-timing`` reads them, with the constraints'
+derates. It reads each view alone and both views of a corner as a
+``-min`` and ``-max`` pair, and fails when a view reads better than flat
+timing by more than 1 ps: an early clock to output later than flat timing's
+earliest, a late one earlier than its latest, or a setup or hold requirement
+smaller than flat timing's. It also fails when a view, an arc or a figure is
+missing. Its bad case, ``make cluster-views-bad``, writes one view a corner
+the 1.0 way and must be refused.
+
+On the w03 layout with the 1.1 views (run w03-views), all 16,626 arcs of the
+six views read within 0.01 ps of flat timing, and the pair reads each side's
+own figures. The views of release 1.0 read up to 70.6 ps better (the early
+clock to output of ``vec_credit[7]`` at SS). Negative setup and positive hold
+figures are the requirement at the port. Each row of the first table takes
+the view that the chip reads for it, and the worse of the rise and the fall.
+
+.. Generated by scripts/handoff/port_arcs.py from build/handoff/cluster, build/signoff/cluster/layout/final.v and build/signoff/partition/layout/final.v.
+
+.. list-table:: Port arcs of the cluster's timing views against flat timing, w03 layout with the 1.1 views (ps)
    :header-rows: 1
 
    * - Arc
@@ -465,109 +545,306 @@ Negative setup and positive hold figures are the requirement at the port.
      - Flat less view
    * - clk to res_data[0], early
      - SS
-     - 604.6
      - 543.0
-     - -61.6
+     - 543.0
+     - +0.0
    * - clk to res_data[0], late
      - SS
-     - 610.5
      - 626.7
-     - +16.2
+     - 626.7
+     - +0.0
    * - clk to res_data[511], early
      - SS
-     - 628.1
      - 563.8
-     - -64.3
+     - 563.8
+     - +0.0
    * - clk to res_data[511], late
      - SS
-     - 633.5
      - 650.5
-     - +17.0
+     - 650.5
+     - +0.0
    * - band_data[0] setup to clk
      - SS
-     - -167.8
      - -131.2
-     - +36.6
+     - -131.2
+     - +0.0
    * - band_data[0] hold to clk
      - SS
-     - 248.4
      - 283.5
-     - +35.1
+     - 283.5
+     - +0.0
    * - vec_data[511] setup to clk
      - SS
-     - -240.2
      - -207.7
-     - +32.5
+     - -207.7
+     - +0.0
    * - vec_data[511] hold to clk
      - SS
-     - 294.2
      - 326.4
-     - +32.2
+     - 326.4
+     - +0.0
    * - pclk to prdata[0], early
      - SS
-     - 212.4
-     - 181.1
-     - -31.3
+     - 181.2
+     - 181.2
+     - +0.0
    * - pclk to prdata[0], late
      - SS
-     - 223.3
      - 220.6
-     - -2.7
+     - 220.6
+     - +0.0
+   * - clk to res_data[0], early
+     - TT
+     - 405.6
+     - 405.6
+     - +0.0
+   * - clk to res_data[0], late
+     - TT
+     - 464.4
+     - 464.4
+     - +0.0
+   * - clk to res_data[511], early
+     - TT
+     - 424.5
+     - 424.5
+     - +0.0
+   * - clk to res_data[511], late
+     - TT
+     - 487.4
+     - 487.4
+     - +0.0
+   * - band_data[0] setup to clk
+     - TT
+     - -139.9
+     - -139.9
+     - +0.0
+   * - band_data[0] hold to clk
+     - TT
+     - 236.8
+     - 236.8
+     - +0.0
+   * - vec_data[511] setup to clk
+     - TT
+     - -190.7
+     - -190.7
+     - +0.0
+   * - vec_data[511] hold to clk
+     - TT
+     - 272.2
+     - 272.2
+     - +0.0
+   * - pclk to prdata[0], early
+     - TT
+     - 131.0
+     - 131.0
+     - +0.0
+   * - pclk to prdata[0], late
+     - TT
+     - 155.1
+     - 155.1
+     - +0.0
    * - clk to res_data[0], early
      - FF
-     - 360.4
      - 326.8
-     - -33.6
+     - 326.8
+     - +0.0
    * - clk to res_data[0], late
      - FF
-     - 360.7
      - 372.1
-     - +11.4
+     - 372.1
+     - +0.0
    * - clk to res_data[511], early
      - FF
-     - 381.6
      - 345.3
-     - -36.3
+     - 345.3
+     - +0.0
    * - clk to res_data[511], late
      - FF
-     - 382.4
      - 394.7
-     - +12.3
+     - 394.7
+     - +0.0
    * - band_data[0] setup to clk
      - FF
-     - -160.7
-     - -139.7
-     - +21.0
+     - -139.8
+     - -139.8
+     - +0.0
    * - band_data[0] hold to clk
      - FF
-     - 189.4
      - 210.5
-     - +21.1
+     - 210.5
+     - +0.0
    * - vec_data[511] setup to clk
      - FF
-     - -196.3
      - -177.0
-     - +19.3
+     - -177.0
+     - +0.0
    * - vec_data[511] hold to clk
      - FF
-     - 224.9
      - 244.9
-     - +20.0
+     - 244.9
+     - +0.0
    * - pclk to prdata[0], early
      - FF
-     - 118.3
      - 101.7
-     - -16.6
+     - 101.7
+     - +0.0
    * - pclk to prdata[0], late
      - FF
-     - 118.5
      - 118.4
-     - -0.1
+     - 118.4
+     - +0.0
 
-Time the cluster flat for sign-off: link ``spmv_partition.v`` into every copy
-and read its SPEF once per copy, as ``make flat-timing`` does. If you time it
-by its views, add 40 ps to the setup and hold requirements of the inputs, and
-take the early clock to output 70 ps earlier than the view's.
+.. list-table:: Largest amount by which a view reads better than flat timing, w03 layout with the 1.1 views (ps)
+   :header-rows: 1
+
+   * - View
+     - Quantity
+     - Arcs
+     - Largest
+     - Arc
+   * - SS early
+     - early clock to output
+     - 579
+     - +0.0
+     - clk to band_credit[0], early
+   * - SS early
+     - setup
+     - 1096
+     - +0.0
+     - band_data[356] setup to clk
+   * - SS early
+     - hold
+     - 1096
+     - +0.0
+     - band_data[155] hold to clk
+   * - SS late
+     - late clock to output
+     - 579
+     - +0.0
+     - clk to res_data[24], late
+   * - SS late
+     - setup
+     - 1096
+     - +0.0
+     - band_data[356] setup to clk
+   * - SS late
+     - hold
+     - 1096
+     - +0.0
+     - band_data[155] hold to clk
+   * - TT early
+     - early clock to output
+     - 579
+     - +0.0
+     - clk to band_credit[0], early
+   * - TT early
+     - setup
+     - 1096
+     - +0.0
+     - band_data[32] setup to clk
+   * - TT early
+     - hold
+     - 1096
+     - +0.0
+     - vec_valid[4] hold to clk
+   * - TT late
+     - late clock to output
+     - 579
+     - +0.0
+     - clk to res_data[79], late
+   * - TT late
+     - setup
+     - 1096
+     - +0.0
+     - band_data[32] setup to clk
+   * - TT late
+     - hold
+     - 1096
+     - +0.0
+     - vec_valid[4] hold to clk
+   * - FF early
+     - early clock to output
+     - 579
+     - +0.0
+     - clk to band_credit[0], early
+   * - FF early
+     - setup
+     - 1096
+     - +0.0
+     - vec_data[190] setup to clk
+   * - FF early
+     - hold
+     - 1096
+     - +0.0
+     - band_data[473] hold to clk
+   * - FF late
+     - late clock to output
+     - 579
+     - +0.0
+     - clk to band_credit[0], late
+   * - FF late
+     - setup
+     - 1096
+     - +0.0
+     - vec_data[190] setup to clk
+   * - FF late
+     - hold
+     - 1096
+     - +0.0
+     - band_data[473] hold to clk
+
+The views leave out the paths inside the cluster. For sign-off across the
+boundary, time the cluster flat: link ``spmv_partition.v`` into every copy
+and read its SPEF once per copy, as ``make flat-timing`` does.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints in ``constraints/`` take the port budgets' clock reference
+from the sign-off tool (``at_mean_arrival``), which is not handed off.
+``make cluster-handoff-sdc`` writes them again from the final layout, one
+file for each corner and mode, with propagated clocks and the constraints'
+derates, driver and load. It resolves the reference to numbers: an input
+delay becomes the budget plus the clock's arrival at the reference register,
+and an output delay the budget less it, early for ``-min`` and late for
+``-max``, as the timer applies a reference pin. The register is the one that
+sign-off takes at that corner, so the numbers differ by corner. Use the file
+of the corner that you time. A second session reads each file back on the
+layout, and every port path must keep the constraints' slack: all 3,350 do,
+within 0.001 ps, at every corner and in both modes (run w03-views).
+
+.. list-table:: The clock's arrival at the reference registers, run w03-views (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` early
+     - ``clk`` late
+     - ``pclk`` early
+     - ``pclk`` late
+   * - SS
+     - 460.01
+     - 531.93
+     - 74.03
+     - 89.48
+   * - TT
+     - 344.28
+     - 394.65
+     - 53.85
+     - 64.35
+   * - FF
+     - 278.20
+     - 317.51
+     - 43.10
+     - 50.90
+
+Each file names its register in its head. Read it with ``spmv_cluster.v``,
+the partition's view of the same corner and the kit's libraries of that
+corner. ``make handoff`` loads each file so and fails on any warning while
+it is read, since OpenSTA drops a constraint whose object it cannot find
+with no more than a warning. The files leave out the memories' own 10%
+derate, because the memories sit inside the partitions. The partition's
+constraints are still handed off as written and take their reference from
+the sign-off tool, so they are not loaded.
 
 Test
 ----
