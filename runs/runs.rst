@@ -220,3 +220,13 @@ dash means the stage did not produce the figure.
      - 0 judged markers
      - 4,990 (cluster)
      - ``w03_whole_signoff.rst``
+   * - w03-views
+     - cluster
+     - early and late views and hand-off SDC on w03's layout: ``make port-arcs`` PASS, all 16,626 arcs within 0.01 ps of flat timing; its bad case, the 1.0 views, refused (up to +70.6 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``w03_views.rst``
