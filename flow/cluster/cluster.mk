@@ -13,7 +13,8 @@ CLUSTER_PARTITION_HEIGHT ?= 92.34
 CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
 .PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
-        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-bumps cluster-sources cluster-sources-bad cluster-ir-moved \
+        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-views-bad port-arcs cluster-handoff-sdc \
+        cluster-bumps cluster-sources cluster-sources-bad cluster-ir-moved \
         cluster-check cluster-check-bad cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad \
         cluster-picture
 
@@ -133,18 +134,98 @@ cluster-gds: cluster-final
 	    -out $(CLUSTER_RESULTS)/6_final.gds \
 	    -- $(CLUSTER_ORFS) do-gds
 
-# Hand-off views, one session a corner
+# Hand-off views, early and late at each corner, one session a view
+# Each session times the final layout with the constraints' OCV and writes one
+# view: the early view holds the early clock to output and the late view the
+# late one, for the chip to read with read_liberty -min and -max. The arcs
+# whose paths meet a partition, whose abstract is nominal, are then taken from
+# flat timing of both netlists. The layout can be taken from another run with
+# CLUSTER_VIEWS_ODB, CLUSTER_VIEWS_SPEF and the netlist variables below.
 CLUSTER_HANDOFF = build/handoff/cluster
-CLUSTER_VIEWS = $(foreach corner,slow typical fast,$(CLUSTER_HANDOFF)/spmv_cluster_$(corner).lib)
+CLUSTER_VIEW_CORNERS = slow typical fast
+CLUSTER_VIEWS = $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(foreach side,early late,\
+                  $(CLUSTER_HANDOFF)/spmv_cluster_$(corner)_$(side).lib))
+CLUSTER_VIEWS_ODB ?= $(CLUSTER_RESULTS)/6_final.odb
+CLUSTER_VIEWS_SPEF ?= $(CLUSTER_RESULTS)/6_final.spef
+CLUSTER_VIEWS_NETLIST ?= $(CLUSTER_RESULTS)/6_final.v
+CLUSTER_VIEWS_PARTITION_NETLIST ?= build/partition/results/asap7/spmv_partition/base/6_final.v
+CLUSTER_VIEWS_PARTITION_SPEF ?= build/partition/results/asap7/spmv_partition/base/6_final.spef
+CLUSTER_VIEWS_LAYOUT = VIEWS_ODB=$(CLUSTER_VIEWS_ODB) VIEWS_SPEF=$(CLUSTER_VIEWS_SPEF)
+CLUSTER_VIEWS_FLAT = --views $(CLUSTER_HANDOFF) --listings $(CLUSTER_WORK)/objects/asap7/spmv_cluster/base/views \
+                     --cluster-netlist $(CLUSTER_VIEWS_NETLIST) --cluster-spef $(CLUSTER_VIEWS_SPEF) \
+                     --partition-netlist $(CLUSTER_VIEWS_PARTITION_NETLIST) \
+                     --partition-spef $(CLUSTER_VIEWS_PARTITION_SPEF) --threads $(CLUSTER_THREADS)
 
 cluster-views: cluster-final
 	@$(CLUSTER_STAGE) views $(CLUSTER_STAMPS)/views \
-	    -in $(CLUSTER_STAMPS)/final $(CLUSTER_COMMON) flow/cluster/abstract.tcl constraints/cluster.func.sdc \
+	    -in $(CLUSTER_VIEWS_ODB) $(CLUSTER_VIEWS_SPEF) $(CLUSTER_VIEWS_NETLIST) \
+	        $(CLUSTER_VIEWS_PARTITION_NETLIST) $(CLUSTER_VIEWS_PARTITION_SPEF) $(CLUSTER_COMMON) \
+	        flow/cluster/abstract.tcl constraints/cluster.func.sdc \
+	        scripts/handoff/partition_arcs.py scripts/handoff/port_arcs.py scripts/handoff/port_arcs.tcl \
+	        scripts/flat_timing/run.py $(wildcard build/partition/abstract/spmv_partition_typical.lib) \
 	    -out $(CLUSTER_HANDOFF)/spmv_cluster.lef $(CLUSTER_HANDOFF)/spmv_cluster.v $(CLUSTER_VIEWS) \
-	    -- bash -c 'for corner in slow typical fast; do \
-	                    $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	                        CORNERS=$$corner CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) || exit 1; \
+	    -- bash -c 'for corner in $(CLUSTER_VIEW_CORNERS); do \
+	                    for side in early late; do \
+	                        $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/abstract.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$side \
+	                            CORNERS=$$corner VIEW_SIDE=$$side CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) \
+	                            $(CLUSTER_VIEWS_LAYOUT) || exit 1; \
+	                    done; \
+	                    $(PYTHON) scripts/handoff/partition_arcs.py --corner $$corner $(CLUSTER_VIEWS_FLAT) || exit 1; \
 	                done'
+
+# Hand-off constraints, one SDC for each mode and corner
+# The constraints take the port budgets' clock reference from the sign-off
+# tool's /opt/signoff/sdc.tcl, which the chip team does not have. Each session
+# writes them from the final layout with the reference resolved to numbers at
+# its corner, and a second session reads the result back and must give every
+# port path the constraints' slack.
+CLUSTER_HANDOFF_SDC = $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(foreach mode,func shift,\
+                        $(CLUSTER_HANDOFF)/spmv_cluster_$(corner).$(mode).sdc))
+
+cluster-handoff-sdc: cluster-final
+	@$(CLUSTER_STAGE) handoff-sdc $(CLUSTER_STAMPS)/handoff_sdc \
+	    -in $(CLUSTER_VIEWS_ODB) $(CLUSTER_VIEWS_SPEF) $(CLUSTER_COMMON) flow/cluster/handoff_sdc.tcl \
+	        constraints/cluster.func.sdc constraints/cluster.shift.sdc /opt/signoff/sdc.tcl \
+	        $(wildcard build/partition/abstract/spmv_partition_typical.lib) \
+	    -out $(CLUSTER_HANDOFF_SDC) \
+	    -- bash -c 'for corner in $(CLUSTER_VIEW_CORNERS); do for mode in func shift; do for phase in write verify; do \
+	                    $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/handoff_sdc.tcl \
+	                        RUN_LOG_NAME_STEM=handoff_sdc_$${corner}_$${mode}_$$phase CORNERS=$$corner SDC_MODE=$$mode \
+	                        SDC_PHASE=$$phase CLUSTER_HANDOFF=$(CLUSTER_HANDOFF) $(CLUSTER_VIEWS_LAYOUT) || exit 1; \
+	                done; done; done'
+
+# The port arcs of the views against flat timing
+# Fails when a view reads better than flat timing of the same layout by more
+# than 1 ps. The netlists and parasitics are sign-off's, as for flat timing.
+PORT_ARCS_VIEWS ?= $(CLUSTER_HANDOFF)
+PORT_ARCS_WORK ?= build/port_arcs
+PORT_ARCS_THREADS ?= 3
+PORT_ARCS_RUN ?= this layout
+PORT_ARCS_INPUTS = --partition-netlist $(or $(FLAT_PARTITION_NETLIST),build/signoff/partition/layout/final.v) \
+                   --partition-spef-dir $(or $(FLAT_PARTITION_SPEF_DIR),build/signoff/partition/parasitics) \
+                   --cluster-netlist $(or $(FLAT_CLUSTER_NETLIST),build/signoff/cluster/layout/final.v) \
+                   --cluster-spef-dir $(or $(FLAT_CLUSTER_SPEF_DIR),build/signoff/cluster/parasitics) \
+                   --threads $(PORT_ARCS_THREADS)
+
+port-arcs:
+	$(PYTHON) scripts/handoff/port_arcs.py $(PORT_ARCS_INPUTS) --views $(PORT_ARCS_VIEWS) --work $(PORT_ARCS_WORK) \
+	    --run "$(PORT_ARCS_RUN)"
+
+# The bad case: views written the 1.0 way
+# One view a corner from write_timing_model alone, as release 1.0 wrote them,
+# read as both the early and the late view. This succeeds only when the check
+# runs and refuses them. Flat figures of an earlier make port-arcs on the same
+# netlists and arcs are reused.
+CLUSTER_VIEWS_BAD = build/handoff_bad/cluster
+
+cluster-views-bad:
+	for corner in $(CLUSTER_VIEW_CORNERS); do \
+	    $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/abstract.tcl RUN_LOG_NAME_STEM=views_bad_$$corner \
+	        CORNERS=$$corner VIEW_SIDE=single CLUSTER_HANDOFF=$(CLUSTER_VIEWS_BAD) $(CLUSTER_VIEWS_LAYOUT) || exit 1; \
+	done
+	$(PYTHON) scripts/handoff/port_arcs.py $(PORT_ARCS_INPUTS) --views $(CLUSTER_VIEWS_BAD) --single \
+	    --work $(PORT_ARCS_WORK)/bad --flat-from $(PORT_ARCS_WORK) --run "$(PORT_ARCS_RUN), views the 1.0 way" \
+	    --expect-fail
 
 # Bump map, supply feed points and the table of each copy
 # The bump script holds every copy to its planned bump phase and to the first
