@@ -191,6 +191,7 @@ else is fetched.
 | `make check-floorplan`, `make cluster-check` | the floorplan and scan targets on a placed database |
 | `make cluster-sources`, `make cluster-sources-bad` | the bump feed points for sign-off and the per-copy table of bump phases and feed points, and its bad case |
 | `make cluster-check-bad` | the cluster's floorplan check with the clock slot narrowed, which must fail |
+| `make port-arcs`, `make cluster-views-bad` | the cluster's early and late timing views against flat timing of the same layout, and the bad case of views written the 1.0 way |
 | `make xcheck`, `make scan-shift`, `make scan-shift-cluster` | the four-state reset check and the scan shift simulations |
 | `make flat-timing` | timing across the hierarchy at SS and FF in both modes, and the stage count of each copy |
 | `make metrics-partition`, `make metrics-cluster` | SLVT share, utilization, outline, channels and port register clocks |
