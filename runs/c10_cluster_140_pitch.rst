@@ -7,7 +7,8 @@ the chip's bump grid kept (columns at x = 0 mod 50 um, first VDD bump at
 (0, 55) um), and the clock trunk centred in each column channel's free slot.
 It is ``make cluster-grt CLUSTER_THREADS=10`` on commit ``bda9b3c``, with
 p04's abstract and timing views. It was run to judge the floorplan at
-placement and global route, and was not routed.
+placement and global route. Global route was stopped at landing, and the
+cluster was not routed.
 
 The floorplan check on the placed database (``make cluster-check``) passes
 every item but one::
@@ -62,6 +63,16 @@ made a group late in w02. Repair after the tree took setup from -112.2 ps to
    * - hold buffers in the tree stage
      - 3,198
      - 3,556
+
+Global route's repair was read from its log when the run was stopped at
+landing, before its last global route and congestion report::
+
+    final |       3 |      21 |        5 |      0 |     0 |    +0.0% | -599.723 |    -8808.8 |     -599.7 |      1 | u_distributor/u_slice3/u_near/band_data_out
+    final |       0 |     227 |            0 |    +0.2% | -20.266 | -31.220 | u_merger/u_slice2/u_near/res_data_out[63]$_DFF_P_/D
+
+One endpoint, the second input stage of u_part3's band stream, is left
+599.7 ps short of setup, and hold is 20.3 ps short. Neither path has been
+read yet, and the overflow is not known.
 
 Not run: detailed routing, the repair stages, sign-off, flat timing, the
 port-register clock and the IR drop of each column. The partition of p04 does

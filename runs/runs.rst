@@ -232,7 +232,7 @@ dash means the stage did not produce the figure.
      - ``p04_partition_1p4.rst``
    * - c10
      - cluster
-     - placement, clock tree and global route on p04's abstract at the 140 x 100 um pitch
+     - placement and clock tree on p04's abstract at the 140 x 100 um pitch; global route stopped in its repair (setup -599.7 ps on one endpoint)
      - +2.3 (tree stage)
      - 
      - 
