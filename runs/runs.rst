@@ -250,3 +250,13 @@ dash means the stage did not produce the figure.
      - 
      - 
      - ``w03_views.rst``
+   * - p12
+     - partition
+     - p04's outline with the clock gates grouped on taps of their own: GDS, abstract and SIGNOFF PASS (29 passed)
+     - +53.7
+     - 0
+     - +8.9
+     - 0
+     - 0 judged markers
+     - 4,060
+     - ``p12_partition_gate_taps.rst``

@@ -3,6 +3,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
+# Clock gates
+# Gates close in place and in the arrival they want share a buffer of their
+# own on the register tree (see "Group the gates" below).
+namespace eval ::partition {
+    variable gate_buffer BUFx6f_ASAP7_75t_L
+    variable gate_group_size 8
+    variable gate_group_span 10.0
+    variable gate_group_reach 30.0
+}
+
 # Clock arrival of the rising edge at a pin, late, in ps
 # Timing is brought up to date first, which a path query alone does not do.
 proc ::partition::arrival {pin_name} {
@@ -115,13 +125,34 @@ set mean [::partition::mean_arrival $free]
 # registers about 40 ps early. Each gate moves to the register tree's tap
 # whose arrival puts its registers at the free registers' mean. A memory
 # should see the edge 30 ps ahead of that, which eases the macro's 50 ps
-# hold and its read paths. Long wires are avoided by counting 0.1 ps a micron.
+# hold and its read paths. Long wires are avoided by counting 0.1 ps a micron,
+# and crowding by counting 2 ps for each load already hung on a tap.
 set lead 30.0
 set tap_arrivals {}
 foreach tap $taps {
     lappend tap_arrivals [::partition::arrival "[[lindex $tap 1] getName]/Y"]
 }
-set moves {}
+set tap_loads [dict create]
+
+proc ::partition::best_tap {taps tap_arrivals tap_loads target x y} {
+    set best {}
+    set best_cost inf
+    foreach tap $taps tap_arrival $tap_arrivals {
+        lassign $tap net driver tap_x tap_y
+        set loads 0
+        if {[dict exists $tap_loads [$net getName]]} {
+            set loads [dict get $tap_loads [$net getName]]
+        }
+        set cost [expr {abs($tap_arrival - $target) + 0.1 * (abs($tap_x - $x) + abs($tap_y - $y)) + 2.0 * $loads}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+set gates {}
 foreach gate [::flow::instances_of ICG*] {
     set gate_name [$gate getName]
     set sinks [::partition::sinks_below [[$gate findITerm GCLK] getNet]]
@@ -133,18 +164,89 @@ foreach gate [::flow::instances_of ICG*] {
         }
     }
     lassign [::partition::centre $gate] x y
-    set best {}
-    set best_cost inf
-    foreach tap $taps tap_arrival $tap_arrivals {
-        lassign $tap net driver tap_x tap_y
-        set cost [expr {abs($tap_arrival - $target) + 0.1 * (abs($tap_x - $x) + abs($tap_y - $y))}]
-        if {$cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-        }
+    lappend gates [list $gate $target $x $y $delay]
+}
+
+# Group the gates
+# Gates that want arrivals within gate_group_span of each other and stand
+# within gate_group_reach (half perimeter) share a buffer of their own, at
+# most gate_group_size to a buffer. In run p04, 49 gates hung straight on one
+# upper tree net of 43 x 63 um gave 55 gate clock pins 354 ps of slew
+# against 320, and that net's BUFx24 the partition's worst drop.
+proc ::partition::split_gates {gates} {
+    set xs [lmap gate $gates {lindex $gate 2}]
+    set ys [lmap gate $gates {lindex $gate 3}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $gates] <= $::partition::gate_group_size && $dx + $dy <= $::partition::gate_group_reach} {
+        return [list $gates]
     }
-    lappend moves [list $gate $best]
-    ::flow::say [format "%s on %s, branch %.1f ps, tap due at %.1f ps" $gate_name [$best getName] $delay $target]
+    set index [expr {$dx >= $dy ? 2 : 3}]
+    set sorted [lsort -real -index $index $gates]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [::partition::split_gates [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [::partition::split_gates [lrange $sorted $half end]]]
+}
+
+set groups {}
+set bucket {}
+foreach gate [lsort -real -index 1 $gates] {
+    if {[llength $bucket] > 0 && [lindex $gate 1] - [lindex $bucket 0 1] > $::partition::gate_group_span} {
+        lappend groups {*}[::partition::split_gates $bucket]
+        set bucket {}
+    }
+    lappend bucket $gate
+}
+if {[llength $bucket] > 0} {
+    lappend groups {*}[::partition::split_gates $bucket]
+}
+
+# Hang lone gates on their taps, and give each group a buffer
+# A group's buffer first hangs on the tap due at its gates' mean target less
+# a nominal 20 ps, and moves once its own delay is measured.
+set buffer_master [[ord::get_db] findMaster $::partition::gate_buffer]
+if {$buffer_master eq "NULL"} {
+    ::flow::fail "no master $::partition::gate_buffer"
+}
+set gate_taps {}
+set moves {}
+foreach group $groups {
+    if {[llength $group] == 1} {
+        lassign [lindex $group 0] gate target x y delay
+        set net [::partition::best_tap $taps $tap_arrivals $tap_loads $target $x $y]
+        dict incr tap_loads [$net getName]
+        lappend moves [list $gate $net]
+        ::flow::say [format "%s on %s, branch %.1f ps, tap due at %.1f ps" [$gate getName] [$net getName] $delay $target]
+        continue
+    }
+    set name "gatetap_[llength $gate_taps]"
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buf"]
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_target 0.0
+    foreach entry $group {
+        lassign $entry gate target x y delay
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set sum_target [expr {$sum_target + $target}]
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        ::flow::say [format "%s on %s, branch %.1f ps, due at %.1f ps" [$gate getName] [$net getName] $delay $target]
+    }
+    set count [llength $group]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set target [expr {$sum_target / $count}]
+    $buffer setLocation [::flow::dbu [::flow::snap_down $x $::partition::site_width]] \
+                        [::flow::dbu [::flow::snap_down $y $::partition::row_pair]]
+    $buffer setPlacementStatus PLACED
+    set tap [::partition::best_tap $taps $tap_arrivals $tap_loads [expr {$target - 20.0}] $x $y]
+    [$buffer findITerm A] connect $tap
+    lappend gate_taps [list $buffer $tap $target $x $y [lmap entry $group {[lindex $entry 0] getName}]]
 }
 foreach move $moves {
     lassign $move gate net
@@ -152,6 +254,25 @@ foreach move $moves {
     $clock_pin disconnect
     $clock_pin connect $net
 }
+estimate_parasitics -placement
+
+# Move each group's buffer to the tap that its measured delay asks for
+foreach entry $gate_taps {
+    lassign $entry buffer tap target x y names
+    set buffer_name [$buffer getName]
+    set delay [expr {[::partition::mean_arrival [lmap name $names {string cat $name /CLK}]] \
+                     - [::partition::arrival "$buffer_name/A"]}]
+    set best [::partition::best_tap $taps $tap_arrivals $tap_loads [expr {$target - $delay}] $x $y]
+    dict incr tap_loads [$best getName]
+    if {$best ne $tap} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $best
+    }
+    ::flow::say [format "%s (%d gates) on %s, buffer %.1f ps, tap due at %.1f ps" \
+                     $buffer_name [llength $names] [$best getName] $delay [expr {$target - $delay}]]
+}
+::flow::say "[llength $groups] gate groups, [llength $gate_taps] gate taps"
+estimate_parasitics -placement
 
 # Remove the gates' own tree, which now drives nothing
 # Tree buffers and dummy loads that the clock no longer reaches go.
