@@ -67,6 +67,7 @@ cluster-floorplan: cluster-synth
 cluster-place: cluster-floorplan
 	@$(CLUSTER_STAGE) placement $(CLUSTER_STAMPS)/place \
 	    -in $(CLUSTER_STAMPS)/floorplan $(CLUSTER_COMMON) flow/cluster/scan_stitch.tcl \
+	        flow/cluster/stage_order.tcl \
 	    -out $(CLUSTER_RESULTS)/3_place.odb \
 	    -- $(CLUSTER_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	       do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

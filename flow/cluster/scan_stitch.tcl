@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
+# Order the stream stages along their pins before the chains follow them
+source [file join [file dirname [info script]] stage_order.tcl]
+
 # Sort the scan flops by clock
 set domains {clk {} pclk {}}
 foreach inst [::flow::instances_of SDFH*] {
