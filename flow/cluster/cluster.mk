@@ -59,7 +59,7 @@ cluster-synth: cluster-placeholder
 cluster-floorplan: cluster-synth
 	@$(CLUSTER_STAGE) floorplan $(CLUSTER_STAMPS)/floorplan \
 	    -in $(CLUSTER_STAMPS)/synth $(CLUSTER_COMMON) flow/cluster/floorplan.tcl \
-	        flow/cluster/scan_swap.tcl flow/cluster/grid.tcl \
+	        flow/cluster/scan_swap.tcl flow/cluster/grid.tcl flow/cluster/fastroute.tcl \
 	    -out $(CLUSTER_RESULTS)/2_floorplan.odb \
 	    -- $(CLUSTER_ORFS) do-floorplan
 

@@ -64,6 +64,7 @@ export POST_FLOORPLAN_TCL = $(CLUSTER_FLOW)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(CLUSTER_FLOW)/grid.tcl
+export FASTROUTE_TCL = $(CLUSTER_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
