@@ -362,7 +362,7 @@ no flow was run.
      - ``scripts/check_floorplan.tcl`` (channel widths and the free slot)
        with its bad case ``make cluster-check-bad``, and
        ``make metrics-cluster`` (port-register clock within 30 ps) on the
-       routed cluster of run c10
+       routed cluster of release 1.1's whole run, not yet made
    * - V2
      - At SS, flat timing reads ``clk`` to ``res_data[0]`` at 543.0 ps early
        and 626.7 ps late. One arc cannot be at most 543.0 ps for the chip's
@@ -388,7 +388,8 @@ no flow was run.
        sees the same bumps becomes a table of each copy's phase, bumps and
        feed points, checked against the plan.
      - ``make cluster-sources`` and its bad case ``make cluster-sources-bad``,
-       the drop of each copy in the IR maps of run c10
+       the drop of each copy in the IR maps of release 1.1's whole run, not
+       yet made
 
 These cases were also worked on the planned outline and held: the
 utilization, the fit of the memories in the west half, the pin count of

@@ -13,8 +13,8 @@ are on the north edge. The ports and registers are specified in
 
 Every figure below names the run that gave it. Release 1.1 keeps the
 cluster's outline, ports, layers and bump array and changes only the
-partition's outline and the array pitch. Its partition run is p04 and its
-cluster run c10. Run w03 is release 1.0's whole ``make signoff`` from a clean
+partition's outline and the array pitch. Its partition run is p12 and its
+cluster run c11, which has not reached sign-off. Run w03 is release 1.0's whole ``make signoff`` from a clean
 checkout, whose layouts (138.0 x 88.0 um partitions at a 150 x 100 um pitch)
 give SIGNOFF PASS at both levels. Figures named after w03 and earlier runs
 (c08, p03) were measured on release 1.0's layouts and have not been measured
@@ -302,9 +302,8 @@ at the bumps. On release 1.0's layout the static drop at the workload's
 power is 1.457% on VDD and 1.410% on VSS in the top and 0.272% and 0.243%
 inside a partition (run w03), 1.73% in all against 3% / 1.25 = 2.4%. On
 release 1.1's layout the drop in the top differs from one column of copies to
-the next (Bump plan), and inside a partition run p04 gives 0.494% on VDD and
-0.413% on VSS, over the partition's 0.4% share at one clock buffer. That miss is
-open (``signoff/pending``).
+the next (Bump plan), and inside a partition run p12 gives 0.227% on VDD and
+0.323% on VSS, within the partition's 0.4% share.
 
 Bump plan
 ---------

@@ -707,8 +707,8 @@ Because the columns no longer drop alike, the top's share must hold for the
 worst column. The expected worst is 1.693% on VDD (column 3, c08-x15) and
 1.671% on VSS (column 0, c08-x35). With the 1.0 partition's own 0.272% and
 0.243% (w03) that is 1.965% and 1.914%, within 2.4%. Inside the smaller
-partition, run p04 measures 0.494% on VDD and 0.413% on VSS at one clock
-buffer, over the 0.4% share, and that miss is open.
+partition, run p12 measures 0.227% on VDD and 0.323% on VSS, within the 0.4%
+share.
 
 Timing budgets
 --------------
