@@ -1,13 +1,4 @@
-# Order each stream stage's registers along its partition's pins
-#
-# The stream stages beside a partition stand in fences 3 um wide that span
-# the partition's pins and 10 um more at each end. Global placement keeps
-# the registers inside the fence, but not in the order of their pins: in run
-# c10 one register stood 31.5 um from its pin (u_part2/band_valid), against
-# the 30 um that make cluster-check allows. Here each fence's registers keep
-# the places that the placer gave them, but in the order of their pins: the
-# lowest place goes to the register of the lowest pin, and so on. Legalizing
-# follows in the detailed placement step.
+# Stream stage order
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -66,6 +57,12 @@ proc ::cluster::pin_y {iterm} {
   return [expr {$origin + $best}]
 }
 
+# Give each fence's registers the placer's places in the order of their pins
+# Global placement keeps the stream registers inside their 3 um fences, which
+# run 10 um past the pins at either end, but not in pin order. In run c10 one
+# register stood 31.5 um from its pin against the 30 um of make cluster-check.
+# The lowest place goes to the register of the lowest pin, and detailed
+# placement legalizes after.
 set block [ord::get_db_block]
 set ordered 0
 foreach group [$block getGroups] {
