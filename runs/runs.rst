@@ -260,3 +260,13 @@ dash means the stage did not produce the figure.
      - 0 judged markers
      - 4,060
      - ``p12_partition_gate_taps.rst``
+   * - c11
+     - cluster
+     - p12's abstract at the 140 x 100 um pitch, M5 to M7 derated 10% in global route; first detailed route (stops after its eighth pass by design)
+     - -19.0 (global route, after repair)
+     - -182.3
+     - +2.6
+     - 0
+     - 38 (first route)
+     - 
+     - ``c11_cluster_route_layers.rst``

@@ -21,17 +21,22 @@ partition's own picture is in `doc/images/partition_routed.png`.
 Release 1.1 is in progress on `main`. It moves the partition to a 1.4:1
 outline on a 140 x 100 um array pitch, inside the same 650 x 260 um cluster
 and bump grid. The partition is closed at the new outline: run p12
-(`runs/p12_partition_gate_taps.rst`, commit `e89923f`) gives 129.708 x
-92.340 um (1.405:1, 53.2% of the core) and **SIGNOFF PASS** (29 checks), with
-setup +53.7 ps at SS, hold +8.9 ps at FF and IR drop 0.227% VDD and 0.323%
-VSS, and `make metrics-partition`, the four-state check and the scan shift
-simulation pass on it. Its first run at this outline (p04) had failed on clock
-slew, hold, port skew and IR drop, all caused by 49 clock gates hung on one
-tree net; the gates now share buffers of their own. The cluster at the new
-pitch has not been routed yet, and no whole run from a clean checkout has
-been made at it. Until release 1.1 passes, the released design is release 1.0
-below, built from commit `4fb90e0` (tag `v1.0`), whose layouts are those of
-run w03. The rest of this page describes release 1.0.
+(`runs/p12_partition_gate_taps.rst`, commit `e89923f`) gives 129.708 x 92.340
+um (1.405:1, 53.2% of the core) and **SIGNOFF PASS** (29 checks), with setup
++53.7 ps at SS, hold +8.9 ps at FF and IR drop 0.227% VDD and 0.323% VSS, and
+`make metrics-partition`, the four-state check and the scan shift simulation
+pass on it. Its first run at this outline (p04) had failed on clock slew,
+hold, port skew and IR drop, all caused by 49 clock gates hung on one tree
+net, and the gates now share buffers of their own. The cluster at the new
+pitch (run c11, `runs/c11_cluster_route_layers.rst`, commit `bf406b0`) passes
+its floorplan check and ends global route with no overflow, setup -19.0 ps and
+hold +2.6 ps after repair, where run c10 had been left 599.7 ps short. It has
+reached its first detailed route (38 markers after the eighth pass, as the
+flow plans) and has not been through its repair stage or sign-off. No whole
+run from a clean checkout has been made at the new pitch. Until release 1.1
+passes, the released design is release 1.0 below, built from commit `4fb90e0`
+(tag `v1.0`), whose layouts are those of run w03. The rest of this page
+describes release 1.0.
 
 The RTL is frozen at commit `f77a9d2` (run record `runs/rtl_freeze.rst`).
 
