@@ -151,5 +151,5 @@ Not run
 The repair stage (clock trim, repair on a fresh global route, the whole
 route again and the threshold swap), the final stage, GDS, sign-off, flat
 timing, the port-register clock, the views and the IR drop of each copy were
-not run. The session ended its runs here to land, so the next run of the
+not run. The run stopped here, and the next run of the
 cluster is the whole ``make signoff`` from a clean checkout.
