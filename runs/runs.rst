@@ -270,3 +270,23 @@ dash means the stage did not produce the figure.
      - 38 (first route)
      - 
      - ``c11_cluster_route_layers.rst``
+   * - w04
+     - both
+     - whole ``make signoff`` from a fresh clone of ``d585d0d`` at the 140 x 100 um pitch: partition SIGNOFF PASS (27) and every partition script, ``metrics-partition`` included; cluster to GDS and views, sign-off FAIL on electrical alone (two pins over the 320 ps slew limit by 36.1 and 16.1 ps)
+     - +36.6
+     - 0
+     - +2.9
+     - 0
+     - 0 judged markers
+     - 
+     - ``w04_whole_signoff.rst``
+   * - w04-release
+     - partition
+     - ``signoff run --release`` on w04's build from the work tree: SIGNOFF PASS, 29 checks, lock and record compared
+     - +53.7
+     - 0
+     - +8.9
+     - 0
+     - 0 judged markers
+     - 4,060
+     - ``w04_whole_signoff.rst``

@@ -5,34 +5,34 @@ cluster,bench_macs_per_kcycle,32109
 cluster,bench_steady_from_ns,20643
 cluster,bench_steady_to_ns,49335
 cluster,bench_warmup_cycles,1118
-cluster,cell_area_um2,4990.27
+cluster,cell_area_um2,4968.4
 cluster,core_area_um2,166870
 cluster,die_area_um2,169000
 cluster,excepted_endpoints,320
 cluster,exceptions,10
-cluster,hold_slack_ns,0.002525
+cluster,hold_slack_ns,0.002857
 cluster,max_delays_ns,1.111
 cluster,period_ns,1.111
-cluster,power_mw,223.217
-cluster,setup_slack_ns,0.021702
+cluster,power_mw,223.451
+cluster,setup_slack_ns,0.036577
 cluster,synth_cells,12774
 cluster,timed_endpoints,25922
-cluster,wire_length_um,947830
+cluster,wire_length_um,948023
 partition,bench_cycles,29084
 partition,bench_latency_cycles,13
 partition,bench_macs_per_kcycle,4014
 partition,bench_steady_from_ns,9690
 partition,bench_steady_to_ns,24038
 partition,bench_warmup_cycles,1114
-partition,cell_area_um2,4116.62
-partition,core_area_um2,11905.9
-partition,die_area_um2,12148.9
+partition,cell_area_um2,4059.57
+partition,core_area_um2,11738.6
+partition,die_area_um2,11977.2
 partition,excepted_endpoints,0
 partition,exceptions,4
-partition,hold_slack_ns,0.005362
+partition,hold_slack_ns,0.008876
 partition,period_ns,1.111
-partition,power_mw,25.2902
-partition,setup_slack_ns,0.063924
+partition,power_mw,25.2756
+partition,setup_slack_ns,0.05373
 partition,synth_cells,28300
 partition,timed_endpoints,16700
-partition,wire_length_um,157281
+partition,wire_length_um,158326

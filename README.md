@@ -11,47 +11,97 @@ gives software a register view over APB, with a March C- memory test over all
 
 ![The routed cluster](doc/images/cluster_layout.png)
 
-The routed cluster (run w03), 650 x 260 um. The eight partitions stand in four
-columns and two rows with their nine memories each on the west half, and the
-top's registers fill the strips and the 12 um channels between them. The
-partition's own picture is in `doc/images/partition_routed.png`.
+The routed cluster (run w04), 650 x 260 um. The eight partitions stand in four
+columns and two rows at a pitch of 140 x 100 um, with their nine memories each
+on the west half, and the top's registers fill the strips and the channels
+between them. The partition's own picture is in
+`doc/images/partition_routed.png`.
 
 ## Status
 
-Release 1.1 is in progress on `main`. It moves the partition to a 1.4:1
-outline on a 140 x 100 um array pitch, inside the same 650 x 260 um cluster
-and bump grid. The partition is closed at the new outline: run p12
-(`runs/p12_partition_gate_taps.rst`, commit `e89923f`) gives 129.708 x 92.340
-um (1.405:1, 53.2% of the core) and **SIGNOFF PASS** (29 checks), with setup
-+53.7 ps at SS, hold +8.9 ps at FF and IR drop 0.227% VDD and 0.323% VSS, and
-`make metrics-partition`, the four-state check and the scan shift simulation
-pass on it. Its first run at this outline (p04) had failed on clock slew,
-hold, port skew and IR drop, all caused by 49 clock gates hung on one tree
-net, and the gates now share buffers of their own. The cluster at the new
-pitch (run c11, `runs/c11_cluster_route_layers.rst`, commit `bf406b0`) passes
-its floorplan check and ends global route with no overflow, setup -19.0 ps and
-hold +2.6 ps after repair, where run c10 had been left 599.7 ps short. It has
-reached its first detailed route (38 markers after the eighth pass, as the
-flow plans) and has not been through its repair stage or sign-off. No whole
-run from a clean checkout has been made at the new pitch. Until release 1.1
-passes, the released design is release 1.0 below, built from commit `4fb90e0`
-(tag `v1.0`), whose layouts are those of run w03. The rest of this page
-describes release 1.0.
+Release 1.1 is in progress on `main` and is not released: the released design
+is still release 1.0 (below), built from commit `4fb90e0` (tag `v1.0`), whose
+layouts are those of run w03.
 
-The RTL is frozen at commit `f77a9d2` (run record `runs/rtl_freeze.rst`).
+Release 1.1 moves the partition to the specification's outline of about 1.4:1
+on a 140 x 100 um array pitch, inside the same 650 x 260 um cluster, ports and
+bump grid (what changed and why is under Release 1.1 below). Its first whole
+`make signoff` from a fresh clone, run w04 on commit `d585d0d`
+(`runs/w04_whole_signoff.rst`), built both levels from the sources to GDS and
+ended at 15 steps passed and 1 failed:
 
-Run w03 is a whole `make signoff` from a fresh clone (every layout stage on
-commit `be27637`, the cluster's sign-off with the pending list of `8383591`;
-`runs/w03_whole_signoff.rst`). Both levels give **SIGNOFF PASS**: the
-partition (27 checks) and the cluster (28 checks, with routing, DRC and LVS
-clean on the final database). Every project script passes except
-`make metrics-partition`, which fails on the listed outline ratio alone.
-The release runs (`signoff run --release`) give SIGNOFF PASS at both levels
-with the lock compared. Because a script fails, the design is **not signed off**: one target of the
-specification's floorplan, the partition's outline ratio, stays open and
-listed in `signoff/pending`. Release 1.0 (below) hands the design off from
-these layouts with that miss stated. The figures below come from the runs
-named beside them (the benches from `f77a9d2`).
+- The partition gives **SIGNOFF PASS** (27 checks), and every partition
+  script passes, `make metrics-partition` included: 129.708 x 92.340 um,
+  1.405:1, 53.20% starting utilization, setup +53.7 ps at SS, hold +8.9 ps at
+  FF, IR drop 0.227% VDD and 0.323% VSS. Its release run (`signoff run
+  signoff/partition.toml --release`) gives SIGNOFF PASS with 29 checks, the
+  lock and the record compared (run w04-release).
+- The cluster's sign-off **fails** on one check, `electrical`: two pins exceed
+  the 320 ps slew limit at SS, by 36.1 ps and 16.1 ps (the same pins in every
+  mode and corner). Each is the end of a long top-level wire with a single
+  driver, 239.8 um and 179.3 um as routed; the first runs round a
+  partition through the row channel. The repair stage left no pin over the
+  limit on its global-route estimate of them.
+  The other 27 checks pass: setup +36.6 ps and hold +2.9 ps, LVS,
+  routing, DRC, gate-level simulation, mutants, and IR drop of 1.628% VDD and
+  1.616% VSS on the worst copy (`u_part3` and `u_part0`, columns 3 and 0,
+  under four bumps each), within the top's 2.0%.
+- Every cluster script passes: flat timing across the hierarchy in both modes
+  (setup +25.7 ps at SS, hold +18.6 ps at SS and +1.0 ps at FF, every copy 2
+  stages in and 2 out), channels of 10.260 to 10.308 um and 7.644 um, every
+  port-register group within 10.3 ps of the mean against 30 ps, the scan
+  shift at both levels, the memory test on the netlists and its bad case,
+  the bump table of `make cluster-sources`, and the IR maps, whose copies
+  drop 10.045 to 11.397 mV on VDD and 9.858 to 11.310 mV on VSS.
+
+The fix is not made yet. A probe on w04's routed database extracted the wires,
+found eight top-level wires within 10% of the limit (148 to 240 um long) and
+placed a repeater within 2 um of each one's halfway point, but its detailed
+route started over on every net (317,731 markers at a tenth of its first
+pass) and was stopped beside the sign-off run. Either that repair is made to route the changed nets
+alone, as a scripted stage on the routed database, or the repair stage bounds
+the length of a wire that one driver may carry; why the global-route estimate
+passed these wires is not yet traced. Release 1.1 then needs a second whole run, the
+cluster's release run, `make handoff` and the tag `v1.1`.
+
+## Release 1.1
+
+Release 1.1 moves the partition to the specification's outline. In release
+1.0 the array pitch was tied to the 50 um bump period, 150 x 100 um, and no
+outline of about 1.4:1 at 53% starting utilization fits that pitch with
+channels of at most 12 um, so the partition was built at 1.568:1 and `make
+metrics-partition` failed. Release 1.1 builds the array at 140 x 100 um
+inside the same 650 x 260 um cluster, ports, layers and bump grid, and gives
+up equal bumps over every copy instead (the trade is tabulated under
+Floorplan in `doc/specification.rst`). The RTL, the constraints, the clocking
+and the scan chains are those of 1.0.
+
+What changed, with the run that shows it:
+
+- The partition is 129.708 x 92.340 um (1.405:1) at 53.20% starting
+  utilization, with its macros, pins and grid placed again by the same
+  query-based scripts (p12, w04).
+- The column channels are 10.29 um wide and the row channels 7.66 um. The
+  register fences narrow from 3.8 to 3.0 um, so that each column channel keeps
+  a slot of 2.32 to 2.38 um in its middle for the clock's drops, taps and
+  delay chains (`make cluster-check`, c11 and w04).
+- The partition's clock gates share buffers of their own on the register
+  tree, at most eight a buffer. The first run at the new outline (p04) had
+  hung 49 gates on one tree net and failed clock slew, hold, port skew and IR
+  drop on it (p12).
+- Each copy stands at its own phase to the chip's bump columns. `make
+  cluster-sources` writes a table of each copy's phase, bumps and feed points
+  and fails when one differs from the plan; every strap period of the top
+  grid divides 140 um, so every copy is fed at the same points (w04).
+- The stream registers in each fence take the placer's places in the order of
+  their pins, and global route derates M5 to M7 by 10% instead of 25%, which
+  took the cluster's global route from 599.7 ps short (c10) to closing (c11).
+- The cluster's timing views come as an early and a late view at each
+  corner, each from its own analysis with the constraints' 5% OCV, and
+  `make port-arcs` fails when a view reads better than flat timing of the same
+  layout by more than 1 ps. The 1.0 views read up to 70.6 ps better
+  (w03-views). `make handoff` also hands off constraints for each corner and
+  mode that read without the sign-off tool's files.
 
 ## Release 1.0
 
@@ -89,31 +139,35 @@ What stays open, with its figure and cause:
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Partition latency, last band word to last result beat | 14 cycles | 13 | partition bench, `+test=workload` |
-| Partition throughput, first to last result | 3,875 MACs / 1,000 cycles | 4,014 | partition bench, `+test=workload` |
-| Cluster latency, port to port, equal for all copies | 20 cycles | 17 for every copy | cluster bench, `+test=workload` |
-| Cluster throughput | 31,000 MACs / 1,000 cycles | 32,109 | cluster bench, `+test=workload` |
-| Partition setup, extracted, SS, func | 0 | +63.9 ps | w03 (equal in w01 and w02) |
-| Partition hold, extracted, FF | 0 | +5.4 ps | w03 |
-| Partition static IR drop at 1.25 x the workload | 0.4% a rail | 0.272% VDD, 0.243% VSS | w03 (`make ir-maps-partition`) |
-| Partition power, workload window | | 25.3 mW (13.6 mW of it the memories in p03) | w03, p03 |
-| Cluster setup, extracted, SS, func | 0 | +21.7 ps | w03 |
-| Cluster hold, extracted | 0 | +2.5 ps | w03 |
-| Flat timing across the hierarchy, func and shift | setup and hold 0 | setup +21.7 ps SS; hold +14.3 ps SS, +3.7 ps FF | w03 (`make flat-timing`) |
-| Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 1.457% VDD, 1.410% VSS; copies within 0.138 mV | w03 (`make ir-maps-cluster`) |
-| Cluster power, workload window | | 223.2 mW (202.3 mW of it the eight partitions at 25.29 mW each) | w03 |
-| SLVT share of cells | at most 32% | partition 0% of 32,048, cluster 7.85% of 31,872 | w03 (`make metrics-*`) |
-| Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) |
-| Partition starting utilization | 53% | 52.45% | w03 (`make metrics-partition`) |
-| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | w03 |
-| Channels between partitions | at most 12 um | 11.976 and 11.964 um | w03 (`make metrics-cluster`) |
-| Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 13.1 ps, east 7.9 ps, north 10.7 ps, pclk 2.2 ps; c08 35.0 ps | w03 (`make metrics-cluster`) |
-| Memory test on the final netlists | all 72 memories | all 72 pass, 1,326 `clk` and 148 `pclk` cycles from the start write | w03 (`make bist-netlist`) |
-| Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| Mutants, cluster | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
+The figures of release 1.0 (with the runs named in the fourth column) and of run w04,
+the first whole run of release 1.1, which is not signed off.
+
+| Target | Limit | Release 1.0 | Run | 1.1 in progress (w04) |
+|---|---|---|---|---|
+| Partition latency, last band word to last result beat | 14 cycles | 13 | partition bench, `+test=workload` | 13 (w04's sign-off bench) |
+| Partition throughput, first to last result | 3,875 MACs / 1,000 cycles | 4,014 | partition bench, `+test=workload` | 4,014 |
+| Cluster latency, port to port, equal for all copies | 20 cycles | 17 for every copy | cluster bench, `+test=workload` | 17 for every copy |
+| Cluster throughput | 31,000 MACs / 1,000 cycles | 32,109 | cluster bench, `+test=workload` | 32,109 |
+| Partition setup, extracted, SS, func | 0 | +63.9 ps | w03 (equal in w01 and w02) | +53.7 ps |
+| Partition hold, extracted, FF | 0 | +5.4 ps | w03 | +8.9 ps |
+| Partition static IR drop at 1.25 x the workload | 0.4% a rail | 0.272% VDD, 0.243% VSS | w03 (`make ir-maps-partition`) | 0.227% VDD, 0.323% VSS |
+| Partition power, workload window | | 25.3 mW (13.6 mW of it the memories in p03) | w03, p03 | 25.28 mW |
+| Cluster setup, extracted, SS, func | 0 | +21.7 ps | w03 | +36.6 ps |
+| Cluster hold, extracted | 0 | +2.5 ps | w03 | +2.9 ps |
+| Cluster slew, every pin, SS, TT and FF | 320 ps | within the limit | w03 | 2 pins over at SS, by 36.1 and 16.1 ps (FAIL) |
+| Flat timing across the hierarchy, func and shift | setup and hold 0 | setup +21.7 ps SS; hold +14.3 ps SS, +3.7 ps FF | w03 (`make flat-timing`) | setup +25.7 ps SS; hold +18.6 ps SS, +1.0 ps FF |
+| Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 1.457% VDD, 1.410% VSS; copies within 0.138 mV | w03 (`make ir-maps-cluster`) | 1.628% VDD, 1.616% VSS on the worst copy; copies 10.045 to 11.397 mV (VDD) |
+| Cluster power, workload window | | 223.2 mW (202.3 mW of it the eight partitions at 25.29 mW each) | w03 | 223.5 mW |
+| SLVT share of cells | at most 32% | partition 0% of 32,048, cluster 7.85% of 31,872 | w03 (`make metrics-*`) | partition 0% of 31,262, cluster 7.87% of 31,874 |
+| Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) | 129.7 x 92.3 um, 1.405:1 |
+| Partition starting utilization | 53% | 52.45% | w03 (`make metrics-partition`) | 53.20% |
+| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | w03 | 650 x 260 um, 2.50:1 |
+| Channels between partitions | at most 12 um | 11.976 and 11.964 um | w03 (`make metrics-cluster`) | 10.260 to 10.308 and 7.644 um |
+| Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 13.1 ps, east 7.9 ps, north 10.7 ps, pclk 2.2 ps; c08 35.0 ps | w03 (`make metrics-cluster`) | west 9.1 ps, east 9.7 ps, north 10.3 ps, pclk 2.4 ps |
+| Memory test on the final netlists | all 72 memories | all 72 pass, 1,326 `clk` and 148 `pclk` cycles from the start write | w03 (`make bist-netlist`) | all 72 pass, 1,326 `clk` and 148 `pclk` cycles |
+| Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` | 28 of 30, 18 of 20 |
+| Mutants, cluster | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` | 30 of 30, 19 of 20 |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` | 100% and 100% |
 
 Figures that rest on the memories' typical-only timing view, the abstract of
 the partition at the top, or the specification's assumed 1.5 mW a memory are
@@ -178,6 +232,12 @@ Open:
   `doc/integration.rst`, Views).
 - Cluster mutant 92 survives: no functional input tells it apart
   (`runs/rtl_freeze.rst`).
+- Partition mutants 9 and 19 (first draw) and 90 and 108 (control draw)
+  survive the bench, which is locked since release 1.0, so a better test for
+  them is not yet written: 9 sticks bit 11 of a schedule ring's first offset,
+  19 bit 5 of a job set's count, and 90 and 108 change the issue ring's load
+  (run w04's sign-off notes). The bars (28 of 30 and 18 of 20 against 26 and
+  14) are met.
 
 ## Using the repository
 
