@@ -13,8 +13,10 @@ are on the north edge. The ports and registers are specified in
 
 Every figure below names the run that gave it. Release 1.1 keeps the
 cluster's outline, ports, layers and bump array and changes only the
-partition's outline and the array pitch. Its partition run is p12 and its
-cluster run c11, which has not reached sign-off. Run w03 is release 1.0's whole ``make signoff`` from a clean
+partition's outline and the array pitch. Its first whole ``make signoff``,
+run w04, gives SIGNOFF PASS for the partition and fails the cluster's
+sign-off on two pins over the slew limit, with every other check passing.
+Run w03 is release 1.0's whole ``make signoff`` from a clean
 checkout, whose layouts (138.0 x 88.0 um partitions at a 150 x 100 um pitch)
 give SIGNOFF PASS at both levels. Figures named after w03 and earlier runs
 (c08, p03) were measured on release 1.0's layouts and have not been measured
@@ -302,8 +304,9 @@ at the bumps. On release 1.0's layout the static drop at the workload's
 power is 1.457% on VDD and 1.410% on VSS in the top and 0.272% and 0.243%
 inside a partition (run w03), 1.73% in all against 3% / 1.25 = 2.4%. On
 release 1.1's layout the drop in the top differs from one column of copies to
-the next (Bump plan), and inside a partition run p12 gives 0.227% on VDD and
-0.323% on VSS, within the partition's 0.4% share.
+the next (Bump plan), at most 1.628% on VDD and 1.616% on VSS (run w04), and
+inside a partition runs p12 and w04 give 0.227% on VDD and 0.323% on VSS,
+within the partition's 0.4% share.
 
 Bump plan
 ---------
@@ -398,8 +401,10 @@ every copy at the same points on its M6 pins, and only the bumps above differ.
 The drop expected for each column, from release 1.0's runs with the bump array
 moved, is derived under Floorplan in ``doc/specification.rst``. The worst is
 1.693% on VDD in column 3 and 1.671% on VSS in column 0, within the top's
-share of 2.0%. The drop of each column has not been measured on the 1.1
-layout yet.
+share of 2.0%. On the 1.1 layout (run w04) the worst copies drop 1.628% on
+VDD (``u_part3``, column 3) and 1.616% on VSS (``u_part0``, column 0), and
+the copies of columns 1 and 2 between 1.408% and 1.504%; each copy's drop is
+tabulated in ``runs/w04_whole_signoff.rst``.
 
 ``flow/cluster/bumps.tcl`` (``make cluster-sources``) lays out the array at
 the phase above and writes the feed points for ``signoff/cluster_sources.toml``,
@@ -472,6 +477,20 @@ listed miss remains, in ``signoff/pending``:
        the pitch at 150 x 100 um and the channels may be at most 12 um wide.
        The trade is tabulated under Floorplan in ``doc/specification.rst``.
      - p01, the same outline in p03
+
+Release 1.1's first whole run (w04) passes ``make metrics-partition``
+(1.405:1) and leaves one miss, in the cluster's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Run
+   * - cluster slew (sign-off ``electrical``)
+     - two pins over the 320 ps limit at SS, 356.1 and 336.1 ps, at the ends
+       of top-level wires of 239.8 and 179.3 um with one driver each
+     - w04
 
 Views
 -----
