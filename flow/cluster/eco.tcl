@@ -81,11 +81,16 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Repair slew, setup and hold
 # Cells that stand already are locked, so that only new and resized cells
-# move in legalization. The slew margin covers the long wires to the port
-# stages, which the extracted wires put 50 pins over the limit after the route
-# stage's repair at 20% (c08). The 10 ps hold margin covers the gap between
-# repair's global-route wires and the extracted ones, up to 8 ps at the
-# partitions' outputs in c08.
+# move in legalization. The slew margin covers the long top-level wires,
+# whose extracted slew reads up to 1.9 times their global-route estimate. In
+# w04 a 240 um wire round u_part5 read 187 ps on a global route of the
+# repaired placement and 356 ps extracted, and a 179 um wire 175 against
+# 336 ps, both over the limit at sign-off: the extraction puts 1.45 to 1.58
+# times the estimate's capacitance on M5 to M7, and 1.07 to 1.09 times its
+# resistance. A margin of 55% keeps an error of 2.2 times under the limit,
+# where 40% kept 1.7 times and 20% left 50 pins over (c08). The 10 ps hold
+# margin covers the gap between repair's global-route wires and the extracted
+# ones, up to 8 ps at the partitions' outputs in c08.
 proc ::cluster::legalize {before} {
   set block [ord::get_db_block]
   set locked {}
@@ -104,7 +109,7 @@ proc ::cluster::legalize {before} {
   check_placement -verbose
 }
 
-repair_design -slew_margin 40 -cap_margin 20 -verbose
+repair_design -slew_margin 55 -cap_margin 20 -verbose
 global_route -start_incremental
 ::cluster::legalize $before
 global_route -end_incremental
@@ -120,7 +125,7 @@ estimate_parasitics -global_routing
 # Repair slew once more
 # Hold buffers and the legalization after them left four repeater inputs
 # over the limit, up to 440 ps, and two of them reached sign-off (c09).
-repair_design -slew_margin 40 -cap_margin 20 -verbose
+repair_design -slew_margin 55 -cap_margin 20 -verbose
 global_route -start_incremental
 ::cluster::legalize $before
 global_route -end_incremental
