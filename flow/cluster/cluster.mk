@@ -13,7 +13,7 @@ CLUSTER_PARTITION_HEIGHT ?= 92.34
 CLUSTER_ABSTRACT = $(wildcard build/partition/abstract/spmv_partition.lef)
 
 .PHONY: cluster-placeholder cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
-        cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-views-bad port-arcs cluster-handoff-sdc \
+        cluster-route cluster-eco-place cluster-eco-route cluster-eco cluster-final cluster-gds cluster-views cluster-views-bad port-arcs cluster-handoff-sdc \
         cluster-bumps cluster-sources cluster-sources-bad cluster-ir-moved \
         cluster-check cluster-check-bad cluster-early cluster-early-netlist cluster-clean check-floorplan check-floorplan-bad \
         cluster-picture
@@ -108,17 +108,29 @@ cluster-route: cluster-grt
 # and then the whole design is routed again. Paths left under 10 ps of setup
 # on the extracted wires get cells of a faster flavour last, applied to the
 # routed database in a session without extraction. Each step runs
-# in a session of its own. The stage starts from the router's database with
-# fill (5_3_fillcell.odb) and writes 5_route.odb, where the final stage starts.
-cluster-eco: cluster-route
-	@$(CLUSTER_STAGE) eco $(CLUSTER_STAMPS)/eco \
+# in a session of its own. The repair starts from the router's database with
+# fill (5_3_fillcell.odb), and the last step writes 5_route.odb, where the
+# final stage starts. The repair, the route and the swap are stages of their
+# own, so that a run stopped in the long route keeps the repaired database.
+cluster-eco-place: cluster-route
+	@$(CLUSTER_STAGE) eco-place $(CLUSTER_STAMPS)/eco_place \
 	    -in $(CLUSTER_STAMPS)/route $(CLUSTER_COMMON) flow/cluster/clock_balance.tcl flow/cluster/clock_trim.tcl \
-	        flow/cluster/eco.tcl flow/cluster/eco_route.tcl flow/cluster/route_names.tcl flow/cluster/eco_swap.tcl flow/cluster/eco_apply.tcl \
-	    -out $(CLUSTER_RESULTS)/5_route.odb \
+	        flow/cluster/eco.tcl \
+	    -out $(CLUSTER_RESULTS)/5_4_eco_placed.odb \
 	    -- bash -c '$(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim && \
-	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	                $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
-	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap && \
+	                $(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
+
+cluster-eco-route: cluster-eco-place
+	@$(CLUSTER_STAGE) eco-route $(CLUSTER_STAMPS)/eco_route \
+	    -in $(CLUSTER_STAMPS)/eco_place $(CLUSTER_COMMON) flow/cluster/eco_route.tcl flow/cluster/route_names.tcl \
+	    -out $(CLUSTER_RESULTS)/5_5_eco_routed.odb \
+	    -- $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+
+cluster-eco: cluster-eco-route
+	@$(CLUSTER_STAGE) eco $(CLUSTER_STAMPS)/eco \
+	    -in $(CLUSTER_STAMPS)/eco_route $(CLUSTER_COMMON) flow/cluster/eco_swap.tcl flow/cluster/eco_apply.tcl \
+	    -out $(CLUSTER_RESULTS)/5_route.odb \
+	    -- bash -c '$(CLUSTER_ORFS) $(CLUSTER_CORNERS) run RUN_SCRIPT=flow/cluster/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap && \
 	                $(CLUSTER_ORFS) run RUN_SCRIPT=flow/cluster/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply'
 
 cluster-final: cluster-eco
