@@ -290,3 +290,23 @@ dash means the stage did not produce the figure.
      - 0 judged markers
      - 4,060
      - ``w04_whole_signoff.rst``
+   * - w05
+     - both
+     - whole ``make signoff`` from a fresh clone of ``7928b31`` (slew margin 55%): partition SIGNOFF PASS (27), every partition script and its release run (29) passed; cluster through its repair stage, lost with the machine in its second whole route
+     - -25.6 (cluster, global route after repair)
+     - 
+     - +10.0 (cluster, global route after repair)
+     - 0
+     - 
+     - 
+     - ``w05_whole_signoff.rst``
+   * - w06
+     - both
+     - whole ``make signoff`` from a fresh clone of ``7928b31`` on a slower machine, first part: partition SIGNOFF PASS (27) with every figure as in w04, every partition script and its release run (29, lock and record compared) passed; cluster in its global-route stage
+     - +53.7 (partition)
+     - 0
+     - +8.9 (partition)
+     - 
+     - 0 judged markers (partition)
+     - 4,060 (partition)
+     - ``w06_whole_signoff.rst``

@@ -37,15 +37,12 @@ ended at 15 steps passed and 1 failed:
   signoff/partition.toml --release`) gives SIGNOFF PASS with 29 checks, the
   lock and the record compared (run w04-release).
 - The cluster's sign-off **fails** on one check, `electrical`: two pins exceed
-  the 320 ps slew limit at SS, by 36.1 ps and 16.1 ps (the same pins in every
-  mode and corner). Each is the end of a long top-level wire with a single
-  driver, 239.8 um and 179.3 um as routed; the first runs round a
-  partition through the row channel. The repair stage left no pin over the
-  limit on its global-route estimate of them.
-  The other 27 checks pass: setup +36.6 ps and hold +2.9 ps, LVS,
-  routing, DRC, gate-level simulation, mutants, and IR drop of 1.628% VDD and
-  1.616% VSS on the worst copy (`u_part3` and `u_part0`, columns 3 and 0,
-  under four bumps each), within the top's 2.0%.
+  the 320 ps slew limit at SS, by 36.1 ps and 16.1 ps, each at the end of a
+  long top-level wire with one driver (239.8 um and 179.3 um as routed).
+  The other 27 checks pass: setup +36.6 ps and hold +2.9 ps, LVS, routing,
+  DRC, gate-level simulation, mutants, and IR drop of 1.628% VDD and 1.616%
+  VSS on the worst copy (`u_part3` and `u_part0`, columns 3 and 0, under four
+  bumps each), within the top's 2.0%.
 - Every cluster script passes: flat timing across the hierarchy in both modes
   (setup +25.7 ps at SS, hold +18.6 ps at SS and +1.0 ps at FF, every copy 2
   stages in and 2 out), channels of 10.260 to 10.308 um and 7.644 um, every
@@ -54,15 +51,28 @@ ended at 15 steps passed and 1 failed:
   the bump table of `make cluster-sources`, and the IR maps, whose copies
   drop 10.045 to 11.397 mV on VDD and 9.858 to 11.310 mV on VSS.
 
-The fix is not made yet. A probe on w04's routed database extracted the wires,
-found eight top-level wires within 10% of the limit (148 to 240 um long) and
-placed a repeater within 2 um of each one's halfway point, but its detailed
-route started over on every net (317,731 markers at a tenth of its first
-pass) and was stopped beside the sign-off run. Either that repair is made to route the changed nets
-alone, as a scripted stage on the routed database, or the repair stage bounds
-the length of a wire that one driver may carry; why the global-route estimate
-passed these wires is not yet traced. Release 1.1 then needs a second whole run, the
-cluster's release run, `make handoff` and the tag `v1.1`.
+The cause of the slew miss is traced (`runs/w05_whole_signoff.rst`). The
+repair stage judges slew on its global routes, which take the same way as the
+detailed route, but extraction gives the long M5 to M7 wires 1.45 to 1.58
+times the capacitance of the estimate's layer values, so the two wires read
+1.9 times their estimated slew. The repair's margin of 40% covers 1.67.
+Commit `7928b31` raises it to 55%. On w04's repaired placement that adds
+1,277 buffers in 828 nets and brings the two pins to 101 and 78 ps on the
+estimate.
+
+Run w05, a whole `make signoff` of `7928b31`, repeated w04's partition half
+(SIGNOFF PASS, every partition script and the release run passing) and took
+the cluster through its repair stage, where the new margin added 2,301
+buffers in its first pass and left setup at -25.6 ps and hold at +10.0 ps on
+the global routes (w04: 909 buffers, -1.8 and +10.0 ps). The machine was
+replaced during its second whole route, and the run's results went with it.
+Run w06 repeats it from a fresh clone of the same commit
+(`runs/w06_whole_signoff.rst`). On the present machine the flow steps take
+about twice as long as in w03 to w05, so the run is taken on from its last
+saved stage by `make signoff` on the same build folder, which rebuilds only
+the stages whose inputs changed or whose results are missing. The cluster's
+sign-off on the new margin, the release runs of 1.1, `make handoff` and the
+tag `v1.1` follow that run.
 
 ## Release 1.1
 
@@ -96,6 +106,10 @@ What changed, with the run that shows it:
 - The stream registers in each fence take the placer's places in the order of
   their pins, and global route derates M5 to M7 by 10% instead of 25%, which
   took the cluster's global route from 599.7 ps short (c10) to closing (c11).
+- The cluster's repair stage judges slew with a margin of 55% in place of
+  40%, because extraction reads the long top-level wires up to 1.9 times
+  their estimated slew, and two of them failed the limit in w04 (w05; the
+  sign-off on it is run w06, not finished).
 - The cluster's timing views come as an early and a late view at each
   corner, each from its own analysis with the constraints' 5% OCV, and
   `make port-arcs` fails when a view reads better than flat timing of the same
@@ -214,9 +228,12 @@ Closed:
 
 Open:
 
-- The partition's ratio is 1.57:1 against about 1.4:1. The bump pitch fixes
-  the array at 150 x 100 um and the channels at 12 um or less; the trade is
-  tabulated in `doc/specification.rst` (Floorplan).
+- Release 1.1 is not signed off yet. On `main` the partition's outline
+  (1.405:1) and the cluster's early and late views, which read no better than
+  flat timing (run w03-views), close the two misses of release 1.0, but the
+  cluster's last whole run (w04) failed on two pins over the slew limit. The
+  fix, a slew margin of 55% in the repair stage (`7928b31`), awaits the
+  sign-off of run w06. Release 1.0 keeps its partition at 1.57:1.
 - The cluster's taps arrive up to 310 ps before the partitions' internal
   clock and are evened out by delay chains of up to 17 buffers. Their
   unshared delay costs hold repair about 6,400 buffers over three stages in
@@ -227,9 +244,11 @@ Open:
   without a delay chain cannot be made earlier: one group stayed 15.3 ps
   late in w03 (`runs/w03_whole_signoff.rst`, The clock groups). Flat timing
   and sign-off pass with it.
-- The cluster's timing views carry no OCV and one clock to output for each
-  arc, so they read the ports better than flat timing (table in
-  `doc/integration.rst`, Views).
+- The repair stage estimates the long M5 to M7 wires of the cluster at about
+  two thirds of their extracted capacitance, and the 55% slew margin makes up
+  for that on every net at once, at the cost of about 1,450 more buffers
+  than in w04 (run w05). A layer setting matched to extraction would judge
+  each wire at its own figure.
 - Cluster mutant 92 survives: no functional input tells it apart
   (`runs/rtl_freeze.rst`).
 - Partition mutants 9 and 19 (first draw) and 90 and 108 (control draw)
@@ -249,7 +268,7 @@ else is fetched.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks that CI runs (`.ci/run`) |
-| `make signoff` | both levels from the sources to GDS, both sign-off runs and the project's own scripts, about five hours on 15 cores |
+| `make signoff` | both levels from the sources to GDS, both sign-off runs and the project's own scripts, about five hours on 15 cores of the machine of runs w03 to w05, and over twice that on the machine of w06; a run that is stopped is taken on from its last saved stage by running it again |
 | `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF, SDC and IR maps in `build/handoff/` with a manifest, after `make signoff` (`HANDOFF_RUN=name`) |
 | `make bist-netlist` | the memory test over APB on the routed netlists of both levels |
 | `make model-check` | the reference model's self-test and the check of the committed cases |
