@@ -70,7 +70,7 @@ Steps so far
    * - ``cluster-layout`` (``make cluster-gds cluster-views cluster-picture``)
      - 15:50:46
      - 
-     - in its global-route stage at 17:10
+     - in its first detailed route at 18:00
 
 Partition half
 --------------
@@ -128,7 +128,14 @@ the plan within 0.048 um::
 Cluster layout so far
 ---------------------
 
-Up to its global route the cluster repeats w04 and w05: synthesis to
-detailed placement took 8 minutes and the tree stage 6 (15:58 to 16:05 UTC).
-The global-route stage started at 16:05 and was inserting hold buffers at
-17:10, 1,999 of them at that point, on the same worst endpoint as before.
+Up to its global route the cluster repeats w04 and w05 to the digit.
+Synthesis to detailed placement took 8 minutes and the tree stage 6 (15:58 to
+16:05 UTC). The global-route stage took 4,228 s (w04: 44 minutes) and ended
+at 17:15:48 with no overflow, 1,284 slew and capacitance buffers in 729 nets
+and 2,297 hold buffers, as in w04::
+
+   final |     +0.3% |     122 |    1284 |           729 |         0
+   final |       0 |    2297 |            0 |    +0.2% |  10.007 |   0.000 | u_distributor/u_slice1/u_west/band_data_out[18]$_DFF_P_/D
+
+The first detailed route started at 17:16. Its first pass took 32.5 minutes (12,041 markers,
+peak 20.5 GB) and the second was running at 18:00.
