@@ -302,11 +302,11 @@ dash means the stage did not produce the figure.
      - ``w05_whole_signoff.rst``
    * - w06
      - both
-     - whole ``make signoff`` from a fresh clone of ``7928b31`` on a slower machine, first part: partition SIGNOFF PASS (27) with every figure as in w04, every partition script and its release run (29, lock and record compared) passed; cluster through global route (no overflow, 1,284 slew and 2,297 hold buffers as in w04) and into its first detailed route
+     - whole ``make signoff`` from a fresh clone of ``7928b31`` on a slower machine, first part: partition SIGNOFF PASS (27) with every figure as in w04, every partition script and its release run (29, lock and record compared) passed; cluster through global route (no overflow, 1,284 slew and 2,297 hold buffers as in w04) and its first detailed route (38 markers, as in w04), stopped before the repair
      - +53.7 (partition)
      - 0
      - +8.9 (partition)
-     - 
+     - 0 (both)
      - 0 judged markers (partition)
      - 4,060 (partition)
      - ``w06_whole_signoff.rst``

@@ -70,7 +70,7 @@ Steps so far
    * - ``cluster-layout`` (``make cluster-gds cluster-views cluster-picture``)
      - 15:50:46
      - 
-     - in its first detailed route at 18:00
+     - stopped at 18:58 after its first detailed route
 
 Partition half
 --------------
@@ -137,5 +137,8 @@ and 2,297 hold buffers, as in w04::
    final |     +0.3% |     122 |    1284 |           729 |         0
    final |       0 |    2297 |            0 |    +0.2% |  10.007 |   0.000 | u_distributor/u_slice1/u_west/band_data_out[18]$_DFF_P_/D
 
-The first detailed route started at 17:16. Its first pass took 32.5 minutes (12,041 markers,
-peak 20.5 GB) and the second was running at 18:00.
+The first detailed route took 97.8 minutes (w04: 38) and ended its eighth
+pass at 38 markers, as in w04, with a peak of 21.8 GB. Its stage was saved at
+18:58:08 UTC, and the run was then stopped before the repair, which on this
+machine takes longer than the time that was left. The run is taken on from
+the repair stages of ``2cecc01``, to which the clone is fast-forwarded first.

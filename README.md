@@ -70,7 +70,10 @@ Run w06 repeats it from a fresh clone of the same commit
 (`runs/w06_whole_signoff.rst`). On the present machine the flow steps take
 about twice as long as in w03 to w05, so the run is taken on from its last
 saved stage by `make signoff` on the same build folder, which rebuilds only
-the stages whose inputs changed or whose results are missing. The cluster's
+the stages whose inputs changed or whose results are missing. So far w06 has
+repeated the partition half with every figure equal to w04's, passed the
+partition's release run (SIGNOFF PASS, 29 checks, lock and record compared)
+and saved the cluster up to its first detailed route. The cluster's
 sign-off on the new margin, the release runs of 1.1, `make handoff` and the
 tag `v1.1` follow that run.
 
