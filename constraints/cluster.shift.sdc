@@ -20,11 +20,15 @@ set_load 5 [all_outputs]
 # Derates
 set_timing_derate -cell_delay -net_delay -early 0.95
 set_timing_derate -cell_delay -net_delay -late 1.05
-# Memories carry a typical view only, so they get twice the derate.
+# Memories carry a typical view only, so their delays get twice the derate
+# and their setup and hold times 10% more. A check grows with a derate above
+# 1 on either side, so the hold time takes 1.10 early, not 0.90.
 set memories [get_lib_cells -quiet */fakeregfile_128x64]
 if {[llength $memories]} {
   set_timing_derate -cell_delay -early 0.90 $memories
   set_timing_derate -cell_delay -late 1.10 $memories
+  set_timing_derate -cell_check -early 1.10 $memories
+  set_timing_derate -cell_check -late 1.10 $memories
 }
 
 source /opt/signoff/sdc.tcl

@@ -20,9 +20,13 @@ set_load 5 [all_outputs]
 # OCV
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The memory has a typical view only, so it takes 10%.
+# The memory has a typical view only, so it takes 10% on its delays and on
+# the setup and hold times of its inputs. A check grows with a derate above 1
+# on either side, so the hold time takes 1.10 early, not 0.90.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Port budgets
 # An input arrives 35% of the period after the clock, and an output is due

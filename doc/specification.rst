@@ -716,8 +716,9 @@ Timing budgets
 --------------
 
 Setup is judged at SS (0.63 V, 100 C) with 5% OCV and 33 ps of uncertainty, and
-hold at SS and FF with 8 ps. The memory has only a typical view, so it is
-derated by 10%.
+hold at SS and FF with 8 ps. The memory has only a typical view, so its
+delays are derated by 10% and the setup and hold times of its inputs grow by
+10% at every corner.
 
 .. list-table::
    :header-rows: 1

@@ -84,6 +84,8 @@ if {$::arcs(derate)} {
     }
     set_timing_derate -cell_delay -early 0.90 $memories
     set_timing_derate -cell_delay -late 1.10 $memories
+    set_timing_derate -cell_check -early 1.10 $memories
+    set_timing_derate -cell_check -late 1.10 $memories
 }
 suppress_msg 1010
 set listed {}
