@@ -26,7 +26,7 @@ First review of the plan
      - high
      - Band credits are granted ``BAND_LOOKAHEAD`` cycles before issue, only
        for positions whose vector words are in the window, with at most
-       ``BAND_LIMIT`` outstanding (default 6, the round trip).
+       ``BAND_LIMIT`` outstanding (default 8, the round trip plus two).
      - ``partition:workload`` and ``cluster:workload`` latency against the
        goals, ``partition:senders``
    * - R2

@@ -218,9 +218,12 @@ order:
 
 #. Release ``presetn`` and ``rst_n``, in either order.
 #. Read ``CLUSTER_STATUS`` until bits 7:0 are all 1, and repeat a read that
-   ends with ``pslverr`` in the first 100 ns after ``rst_n`` rises. The bits
-   rise once every partition has returned its vector credits, about 1,024
-   ``clk`` cycles after the reset.
+   ends with ``pslverr`` in the first 100 ns after the later of the two
+   releases. The two sides settle the ``clk`` reset only once ``presetn`` is
+   high, so when ``presetn`` is released last, reads are refused for up to
+   six ``pclk`` cycles (60 ns) after it. The bits rise once every partition
+   has returned its vector credits, about 1,024 ``clk`` cycles after the
+   reset.
 #. Run the memory test, if required (below).
 #. Write each partition's ``NEXT_GROUPS`` and offsets and then its ``START``.
 #. Send each job's vector words once its ``START`` has completed, and answer

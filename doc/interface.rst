@@ -193,7 +193,9 @@ A credit never comes earlier than two cycles after the last vector word that its
 position needs was on ``vec_valid``. When the limit allows and no band word is
 late, it comes no later than eight cycles after that word (four cycles to bring
 the word into the window, and one rotation). The same bounds apply to a job's
-first credit and the vector words of the job's first four row groups.
+first credit and the vector words of the job's first four row groups. A queued
+job's first credit also comes no earlier than three cycles after the active
+job's last credit.
 
 The round trip ``T`` is the number of cycles from a credit on ``band_credit`` to
 its word on ``band_valid``. Latency is fixed, and the bound below holds, when
@@ -277,7 +279,12 @@ set of registers. Software writes the next job's set (the ``NEXT_`` registers)
 while a job is active, then writes ``START``. The queued job becomes active in
 the cycle after the active job has issued its last band word, and the set that
 the finished job used then becomes the ``NEXT_`` set, reading as empty
-(``NEXT_COUNT`` and ``NEXT_GROUPS`` are 0).
+(``NEXT_COUNT`` and ``NEXT_GROUPS`` are 0). A ``START`` on a partition with no
+active job makes the job active at once, also while it waits for its warm-up,
+so ``QUEUED`` is only ever seen behind an active job.
+
+Bits that a register table does not list read as 0, for example ``STATUS``
+bits 31:5, ``CLUSTER_STATUS`` bits 31:11 and ``BIST_FAIL2`` bits 31:8.
 
 .. list-table::
    :header-rows: 1
@@ -336,12 +343,12 @@ the finished job used then becomes the ``NEXT_`` set, reading as empty
      - ``ACTIVE_GROUPS``
      - R
      - 0
-     - ``G`` of the active job
+     - ``G`` of the active job, 0 while no job is active
    * - 0x28
      - ``ACTIVE_COUNT``
      - R
      - 0
-     - ``D`` of the active job
+     - ``D`` of the active job, 0 while no job is active
    * - 0x80 + 4i
      - ``NEXT_OFFSET[i]``
      - R
@@ -360,7 +367,9 @@ refused access changes nothing:
 * a write to ``NEXT_GROUPS``, ``NEXT_PUSH`` or ``NEXT_CLEAR`` while a job is
   queued;
 * ``NEXT_PUSH`` when the table holds 32 offsets, when the value lies outside
-  -2,000 to +2,000, or when it is not greater than the last offset pushed;
+  -2,000 to +2,000, or when it is not greater than the last offset in the
+  table (a push into a table emptied by ``NEXT_CLEAR`` or freed is compared
+  with no older offset);
 * ``START`` while a job is queued, while ``bist_mode`` is 1, when
   ``NEXT_COUNT`` is below 5, or when ``NEXT_GROUPS`` is 0;
 * a write to ``BAND_LOOKAHEAD`` or ``BAND_LIMIT`` while a job is active or
@@ -466,10 +475,15 @@ for a reset of a single cycle.
 APB registers
 -------------
 
-The cluster follows APB3. ``pready`` may stay low for several ``pclk`` cycles
-while a request crosses into the ``clk`` domain. ``paddr[1:0]`` is ignored. A
-master that drops ``psel`` before ``pready`` breaks APB3. The dropped access
-then takes effect at most once, and the next access gets its own response.
+The cluster follows APB3, and ``paddr[1:0]`` is ignored. While a request
+crosses into the ``clk`` domain and back, ``pready`` stays low for at most 4
+``pclk`` cycles of the access phase on a cluster register and at most 5 on a
+partition register. A read of ``ID`` waits 1 cycle, as does an access refused
+at once while the ``pclk`` side sees a ``clk`` reset. A master that drops
+``psel`` before ``pready`` breaks APB3. The dropped access then takes effect at
+most once, and the next access gets its own response. That access, and the
+first access after ``presetn`` rises, wait at most one cycle more, so no
+access waits more than 6 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +504,8 @@ then takes effect at most once, and the next access gets its own response.
    * - 0x008
      - ``BIST_START``
      - W
-     - bit 0 set: start the memory test on all 72 memories
+     - bit 0 set: start the memory test on all 72 memories. With bit 0 clear
+       the write changes nothing and is never refused.
    * - 0x010
      - ``BIST_FAIL0``
      - R
@@ -556,8 +571,12 @@ Each reset can be asserted alone, for any number of cycles of its own clock.
   data of the access. In every case the reset clears whatever the access
   changed. After ``rst_n`` rises, accesses to ``clk`` registers are still
   refused for up to 64 ``clk`` cycles plus three ``pclk`` cycles (about
-  100 ns), while the two sides settle the reset between them. ``ID`` is always
-  readable. The vector credits return over 1,024 cycles after the reset.
+  100 ns), while the two sides settle the reset between them. The ``pclk``
+  side takes its part only while ``presetn`` is high, so when both resets are
+  asserted and ``presetn`` rises after ``rst_n``, the refusal lasts up to six
+  ``pclk`` cycles (60 ns) after ``presetn`` rises. In either order it ends
+  within about 100 ns of the later release. ``ID`` is always readable. The
+  vector credits return over 1,024 cycles after the reset.
 
 ``presetn`` alone
   The APB block's ``pclk`` registers return to their reset values. The ``clk``

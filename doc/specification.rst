@@ -50,9 +50,12 @@ To run a job on partition ``p`` you
 #. send the band words, in the band word order, against band credits, and
 #. take two result beats for each row group from result slot ``p``.
 
-While a job runs you can prepare and start the next one. It is queued and begins
-as soon as the active job has issued its last band word, so a partition streams
-without a gap between jobs apart from the window's warm-up.
+While a job runs you can prepare and start the next one. It is queued, and its
+first band credit comes three cycles after the active job's last credit, or
+later if the window does not yet hold the vector words of its first four row
+groups. Two cycles stay idle between jobs, because the credit stage claims the
+queued job in the cycle after the active job's last grant and loads its
+positions in the cycle after that.
 
 Throughput
 ~~~~~~~~~~
@@ -224,8 +227,10 @@ which software fills and queues with ``START``. From ``START`` until the queued
 job becomes active, every write to the ``NEXT_`` set is refused. Without this
 rule, software that prepares a third job while a second is queued would
 overwrite the queued job's table with no error, and the queued job would run
-with the wrong offsets. When a job finishes issuing, its set is freed, reads as
-empty and becomes the ``NEXT_`` set.
+with the wrong offsets. When a queued job becomes active, the set of the job
+before it is freed, reads as empty and becomes the ``NEXT_`` set. Until then
+the ``NEXT_`` set keeps what software has written, even when the active job
+finishes with nothing queued.
 
 Offsets are pushed one at a time, and each must be greater than the one before.
 The table is then sorted by construction, the first offset is the lowest and the

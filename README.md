@@ -167,13 +167,13 @@ the first whole run of release 1.1, which is not signed off.
 | Cluster throughput | 31,000 MACs / 1,000 cycles | 32,109 | cluster bench, `+test=workload` | 32,109 |
 | Partition setup, extracted, SS, func | 0 | +63.9 ps | w03 (equal in w01 and w02) | +53.7 ps |
 | Partition hold, extracted, FF | 0 | +5.4 ps | w03 | +8.9 ps |
-| Partition static IR drop at 1.25 x the workload | 0.4% a rail | 0.272% VDD, 0.243% VSS | w03 (`make ir-maps-partition`) | 0.227% VDD, 0.323% VSS |
+| Partition static IR drop at the workload's power (3% / 1.25 = 2.4%, split 0.4% partition and 2.0% top) | 0.4% a rail | 0.272% VDD, 0.243% VSS | w03 (`make ir-maps-partition`) | 0.227% VDD, 0.323% VSS |
 | Partition power, workload window | | 25.3 mW (13.6 mW of it the memories in p03) | w03, p03 | 25.28 mW |
 | Cluster setup, extracted, SS, func | 0 | +21.7 ps | w03 | +36.6 ps |
 | Cluster hold, extracted | 0 | +2.5 ps | w03 | +2.9 ps |
 | Cluster slew, every pin, SS, TT and FF | 320 ps | within the limit | w03 | 2 pins over at SS, by 36.1 and 16.1 ps (FAIL) |
 | Flat timing across the hierarchy, func and shift | setup and hold 0 | setup +21.7 ps SS; hold +14.3 ps SS, +3.7 ps FF | w03 (`make flat-timing`) | setup +25.7 ps SS; hold +18.6 ps SS, +1.0 ps FF |
-| Cluster static IR drop at 1.25 x the workload | 2.0% a rail | 1.457% VDD, 1.410% VSS; copies within 0.138 mV | w03 (`make ir-maps-cluster`) | 1.628% VDD, 1.616% VSS on the worst copy; copies 10.045 to 11.397 mV (VDD) |
+| Cluster static IR drop at the workload's power (3% / 1.25 = 2.4%, split 0.4% partition and 2.0% top) | 2.0% a rail | 1.457% VDD, 1.410% VSS; copies within 0.138 mV | w03 (`make ir-maps-cluster`) | 1.628% VDD, 1.616% VSS on the worst copy; copies 10.045 to 11.397 mV (VDD) |
 | Cluster power, workload window | | 223.2 mW (202.3 mW of it the eight partitions at 25.29 mW each) | w03 | 223.5 mW |
 | SLVT share of cells | at most 32% | partition 0% of 32,048, cluster 7.85% of 31,872 | w03 (`make metrics-*`) | partition 0% of 31,262, cluster 7.87% of 31,874 |
 | Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) | 129.7 x 92.3 um, 1.405:1 |
