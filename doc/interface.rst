@@ -481,9 +481,13 @@ crosses into the ``clk`` domain and back, ``pready`` stays low for at most 4
 partition register. A read of ``ID`` waits 1 cycle, as does an access refused
 at once while the ``pclk`` side sees a ``clk`` reset. A master that drops
 ``psel`` before ``pready`` breaks APB3. The dropped access then takes effect at
-most once, and the next access gets its own response. That access, and the
-first access after ``presetn`` rises, wait at most one cycle more, so no
-access waits more than 6 cycles.
+most once, and when ``psel`` stays low for at least one cycle after the drop,
+the next access gets its own response. That access, and the first access
+after ``presetn`` rises, wait at most one cycle more, so no access waits more
+than 6 cycles. A master that lowers ``penable`` early and starts the next
+setup phase in the following cycle, with ``psel`` still high, must not be
+used: that access can wait 7 cycles, and it can end with the dropped access's
+``prdata`` and ``pslverr`` while its own write still takes effect.
 
 .. list-table::
    :header-rows: 1

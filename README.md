@@ -260,6 +260,14 @@ Open:
   19 bit 5 of a job set's count, and 90 and 108 change the issue ring's load
   (run w04's sign-off notes). The bars (28 of 30 and 18 of 20 against 26 and
   14) are met.
+- An APB master that drops an access before `pready` and starts the next
+  setup phase in the following cycle, with `psel` still high, can get the
+  dropped access's `prdata` and `pslverr` for the new access while the new
+  write still takes effect. A scratch simulation of the RTL shows it when the
+  dropped access's acknowledge rises in the last `pclk` cycle before the
+  drop. The interface forbids that master (`doc/interface.rst`, APB
+  registers); the RTL is frozen and not changed for it, and the bench, which
+  is locked, has no test of it.
 
 ## Using the repository
 
