@@ -1,5 +1,5 @@
 c06: the cluster to GDS and its first whole sign-off run
-=======================================================
+========================================================
 
 This run took the cluster from synthesis to GDS for the first time, on the
 partition's abstract and views of run p03, with the third register stage on

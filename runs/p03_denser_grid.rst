@@ -59,7 +59,8 @@ removed. A second whole run on the same layout then gave::
 
     PASS  record       20 of 20 items passed
     SIGNOFF PASS partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
- On the final netlist of this run the scan shift simulation passed
+
+On the final netlist of this run the scan shift simulation passed
 with chains of 464 to 467 flip-flops, and the four-state check found no
 unknown control output after any reset::
 

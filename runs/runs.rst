@@ -302,7 +302,7 @@ dash means the stage did not produce the figure.
      - ``w05_whole_signoff.rst``
    * - w06
      - both
-     - whole ``make signoff`` from a fresh clone of ``7928b31`` on a slower machine, first part: partition SIGNOFF PASS (27) with every figure as in w04, every partition script and its release run (29, lock and record compared) passed; cluster through global route (no overflow, 1,284 slew and 2,297 hold buffers as in w04) and its first detailed route (38 markers, as in w04), stopped before the repair
+     - whole ``make signoff`` from a fresh clone of ``7928b31`` on a slower machine: partition SIGNOFF PASS (27) with every figure as in w04, every partition script and its release run (29, lock and record compared) passed; cluster through global route (no overflow, 1,284 slew and 2,297 hold buffers as in w04) and its first detailed route (38 markers, as in w04), stopped before the repair; its machine was then replaced and the run ended there
      - +53.7 (partition)
      - 0
      - +8.9 (partition)
@@ -310,3 +310,13 @@ dash means the stage did not produce the figure.
      - 0 judged markers (partition)
      - 4,060 (partition)
      - ``w06_whole_signoff.rst``
+   * - w07
+     - partition
+     - whole ``make signoff`` from a fresh clone of ``cebb002`` (memory setup and hold times derated by 10%): partition to GDS and abstract, sign-off timing at FF hold -0.5 ps on ``scan_in[0]`` (estimate +14.7 ps); stopped in the cluster's synthesis
+     - +60.0 (partition)
+     - 0
+     - -0.5 (partition)
+     - 0 (partition)
+     - 
+     - 
+     - ``w07_whole_signoff.rst``

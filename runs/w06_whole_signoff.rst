@@ -1,5 +1,5 @@
-w06: the whole run of the wider slew margin, first part
-=======================================================
+w06: the whole run of the wider slew margin, ended at the cluster's route
+=========================================================================
 
 ``make signoff`` (``scripts/signoff_all.sh``) on a fresh clone of commit
 ``7928b31`` with an empty build folder linked under ``/var/cache``, on a new
@@ -14,12 +14,11 @@ flow.
 
 At that pace the cluster's flow needs about eight hours and the whole run
 about eleven, more than one working period of the machine. The run is
-therefore taken on from its last saved stage by ``make signoff`` on the same
+to be taken on from its last saved stage by ``make signoff`` on the same
 clone and build folder, which rebuilds only the stages whose input contents
 changed or whose results are missing. Commit ``2cecc01`` splits the cluster's
-repair into three stages for that purpose and changes no command. This
-record holds the first part, and its sections on the cluster follow once the
-run has ended.
+repair into three stages for that purpose and changes no command. The run
+ended with its machine before it was taken on (End of the run, below).
 
 The flows repeat exactly at their fixed thread counts on the new machine too:
 every partition figure equals w04's, and the sign-off run rewrote the
@@ -142,3 +141,10 @@ pass at 38 markers, as in w04, with a peak of 21.8 GB. Its stage was saved at
 18:58:08 UTC, and the run was then stopped before the repair, which on this
 machine takes longer than the time that was left. The run is taken on from
 the repair stages of ``2cecc01``, to which the clone is fast-forwarded first.
+
+End of the run
+--------------
+
+The machine was replaced before the run was taken on, and its build folder
+went with it, so w06 ends here. Its partition figures stand, and its cluster
+has no figure beyond the first detailed route.
