@@ -24,15 +24,15 @@ partition,bench_macs_per_kcycle,4014
 partition,bench_steady_from_ns,9690
 partition,bench_steady_to_ns,24038
 partition,bench_warmup_cycles,1114
-partition,cell_area_um2,4059.57
+partition,cell_area_um2,4272.13
 partition,core_area_um2,11738.6
 partition,die_area_um2,11977.2
 partition,excepted_endpoints,0
 partition,exceptions,4
-partition,hold_slack_ns,0.008876
+partition,hold_slack_ns,0.012796
 partition,period_ns,1.111
-partition,power_mw,25.2756
-partition,setup_slack_ns,0.05373
+partition,power_mw,25.6491
+partition,setup_slack_ns,0.070572
 partition,synth_cells,28300
 partition,timed_endpoints,16700
-partition,wire_length_um,158326
+partition,wire_length_um,160573

@@ -37,7 +37,7 @@ The memory inputs before and after
 
 The worst check at any input of the nine memories, on each layout with its
 sign-off parasitics, from ``runs/excerpts/memory_pins.tcl``
-(``runs/excerpts/w07_memory_pins.txt``). w04's layout was rebuilt from
+(``runs/excerpts/memory_pins.txt``). w04's layout was rebuilt from
 ``beb003c`` on this machine and repeats w04's sign-off timing to the digit
 (setup +53.73 ps, hold +8.876 ps).
 
