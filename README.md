@@ -25,57 +25,29 @@ layouts are those of run w03.
 
 Release 1.1 moves the partition to the specification's outline of about 1.4:1
 on a 140 x 100 um array pitch, inside the same 650 x 260 um cluster, ports and
-bump grid (what changed and why is under Release 1.1 below). Its first whole
-`make signoff` from a fresh clone, run w04 on commit `d585d0d`
-(`runs/w04_whole_signoff.rst`), built both levels from the sources to GDS and
-ended at 15 steps passed and 1 failed:
+bump grid. It also derates the setup and hold times of the memories' inputs by
+10%, as the specification asks, where 1.0 derated only the memories' delays
+(what changed and why is under Release 1.1 below).
 
-- The partition gives **SIGNOFF PASS** (27 checks), and every partition
-  script passes, `make metrics-partition` included: 129.708 x 92.340 um,
-  1.405:1, 53.20% starting utilization, setup +53.7 ps at SS, hold +8.9 ps at
-  FF, IR drop 0.227% VDD and 0.323% VSS. Its release run (`signoff run
-  signoff/partition.toml --release`) gives SIGNOFF PASS with 29 checks, the
-  lock and the record compared (run w04-release).
-- The cluster's sign-off **fails** on one check, `electrical`: two pins exceed
-  the 320 ps slew limit at SS, by 36.1 ps and 16.1 ps, each at the end of a
-  long top-level wire with one driver (239.8 um and 179.3 um as routed).
-  The other 27 checks pass: setup +36.6 ps and hold +2.9 ps, LVS, routing,
-  DRC, gate-level simulation, mutants, and IR drop of 1.628% VDD and 1.616%
-  VSS on the worst copy (`u_part3` and `u_part0`, columns 3 and 0, under four
-  bumps each), within the top's 2.0%.
-- Every cluster script passes: flat timing across the hierarchy in both modes
-  (setup +25.7 ps at SS, hold +18.6 ps at SS and +1.0 ps at FF, every copy 2
-  stages in and 2 out), channels of 10.260 to 10.308 um and 7.644 um, every
-  port-register group within 10.3 ps of the mean against 30 ps, the scan
-  shift at both levels, the memory test on the netlists and its bad case,
-  the bump table of `make cluster-sources`, and the IR maps, whose copies
-  drop 10.045 to 11.397 mV on VDD and 9.858 to 11.310 mV on VSS.
+Its whole `make signoff` is run w08, from a fresh clone of `ee6dbb3`
+(`runs/w08_whole_signoff.rst`). The partition gives **SIGNOFF PASS** (27
+checks) and every partition script passes: 129.708 x 92.340 um, 1.405:1,
+53.20% starting utilization, setup +70.6 ps at SS, hold +12.8 ps at FF, the
+memories' inputs at +17.48 ps of hold at FF against their derated 55 ps hold
+time, IR drop 0.217% VDD and 0.318% VSS. Its release run (`signoff run
+signoff/partition.toml --release`) gives SIGNOFF PASS with 29 checks, the
+lock and the record compared (w08). The cluster's flow, sign-off and scripts
+are still running in w08, so the cluster is not signed off on this release
+yet, and its figures in the table below are those of run w04.
 
-The cause of the slew miss is traced (`runs/w05_whole_signoff.rst`). The
-repair stage judges slew on its global routes, which take the same way as the
-detailed route, but extraction gives the long M5 to M7 wires 1.45 to 1.58
-times the capacitance of the estimate's layer values, so the two wires read
-1.9 times their estimated slew. The repair's margin of 40% covers 1.67.
-Commit `7928b31` raises it to 55%. On w04's repaired placement that adds
-1,277 buffers in 828 nets and brings the two pins to 101 and 78 ps on the
-estimate.
-
-Run w05, a whole `make signoff` of `7928b31`, repeated w04's partition half
-(SIGNOFF PASS, every partition script and the release run passing) and took
-the cluster through its repair stage, where the new margin added 2,301
-buffers in its first pass and left setup at -25.6 ps and hold at +10.0 ps on
-the global routes (w04: 909 buffers, -1.8 and +10.0 ps). The machine was
-replaced during its second whole route, and the run's results went with it.
-Run w06 repeats it from a fresh clone of the same commit
-(`runs/w06_whole_signoff.rst`). On the present machine the flow steps take
-about twice as long as in w03 to w05, so the run is taken on from its last
-saved stage by `make signoff` on the same build folder, which rebuilds only
-the stages whose inputs changed or whose results are missing. So far w06 has
-repeated the partition half with every figure equal to w04's, passed the
-partition's release run (SIGNOFF PASS, 29 checks, lock and record compared)
-and saved the cluster up to its first detailed route. The cluster's
-sign-off on the new margin, the release runs of 1.1, `make handoff` and the
-tag `v1.1` follow that run.
+The runs before w08, each with its record in `runs/`: w04 signed off the
+partition and failed the cluster's sign-off on two pins over the slew limit,
+whose cause (the repair's wire estimate against extraction) is fixed by a
+slew margin of 55% in the cluster's repair (`7928b31`, w05). w05 and w06 ended
+with their machines before the cluster's sign-off. w07, the first run on the
+derated memory checks, missed the partition's hold at FF by 0.5 ps on a scan
+input, 15.2 ps below the global route's estimate, and the partition's hold
+repair now keeps 25 ps in place of 15 (`ee6dbb3`).
 
 ## Release 1.1
 
@@ -86,8 +58,8 @@ channels of at most 12 um, so the partition was built at 1.568:1 and `make
 metrics-partition` failed. Release 1.1 builds the array at 140 x 100 um
 inside the same 650 x 260 um cluster, ports, layers and bump grid, and gives
 up equal bumps over every copy instead (the trade is tabulated under
-Floorplan in `doc/specification.rst`). The RTL, the constraints, the clocking
-and the scan chains are those of 1.0.
+Floorplan in `doc/specification.rst`). The RTL, the clocking and the scan
+chains are those of 1.0.
 
 What changed, with the run that shows it:
 
@@ -111,8 +83,16 @@ What changed, with the run that shows it:
   took the cluster's global route from 599.7 ps short (c10) to closing (c11).
 - The cluster's repair stage judges slew with a margin of 55% in place of
   40%, because extraction reads the long top-level wires up to 1.9 times
-  their estimated slew, and two of them failed the limit in w04 (w05; the
-  sign-off on it is run w06, not finished).
+  their estimated slew, and two of them failed the limit in w04 (w05).
+- The memories' setup and hold times are derated by 10% at every corner in
+  both modes at both levels, besides their delays (`set_timing_derate
+  -cell_check`, with 1.10 on the early side too, since a hold check grows
+  with a derate above 1). In 1.0 the checks read 50 ps where the
+  specification asks for 55 ps (w07, w08).
+- The partition's hold repair keeps 25 ps in place of 15, because extraction
+  read a scan input's hold 15.2 ps below the global route's estimate (w07).
+  It inserts about 5,700 hold buffers in place of 2,900, and the partition
+  has 34,082 cells in place of 31,262 (w08).
 - The cluster's timing views come as an early and a late view at each
   corner, each from its own analysis with the constraints' 5% OCV, and
   `make port-arcs` fails when a view reads better than flat timing of the same
@@ -156,26 +136,28 @@ What stays open, with its figure and cause:
 
 ## Targets and results
 
-The figures of release 1.0 (with the runs named in the fourth column) and of run w04,
-the first whole run of release 1.1, which is not signed off.
+The figures of release 1.0 (with the runs named in the fourth column) and of
+release 1.1 so far: the partition from run w08, the cluster from run w04, the
+last whole run that reached the cluster's sign-off. Neither is signed off.
 
-| Target | Limit | Release 1.0 | Run | 1.1 in progress (w04) |
+| Target | Limit | Release 1.0 | Run | 1.1 in progress (partition w08, cluster w04) |
 |---|---|---|---|---|
-| Partition latency, last band word to last result beat | 14 cycles | 13 | partition bench, `+test=workload` | 13 (w04's sign-off bench) |
+| Partition latency, last band word to last result beat | 14 cycles | 13 | partition bench, `+test=workload` | 13 (w08's sign-off bench) |
 | Partition throughput, first to last result | 3,875 MACs / 1,000 cycles | 4,014 | partition bench, `+test=workload` | 4,014 |
 | Cluster latency, port to port, equal for all copies | 20 cycles | 17 for every copy | cluster bench, `+test=workload` | 17 for every copy |
 | Cluster throughput | 31,000 MACs / 1,000 cycles | 32,109 | cluster bench, `+test=workload` | 32,109 |
-| Partition setup, extracted, SS, func | 0 | +63.9 ps | w03 (equal in w01 and w02) | +53.7 ps |
-| Partition hold, extracted, FF | 0 | +5.4 ps | w03 | +8.9 ps |
-| Partition static IR drop at the workload's power (3% / 1.25 = 2.4%, split 0.4% partition and 2.0% top) | 0.4% a rail | 0.272% VDD, 0.243% VSS | w03 (`make ir-maps-partition`) | 0.227% VDD, 0.323% VSS |
-| Partition power, workload window | | 25.3 mW (13.6 mW of it the memories in p03) | w03, p03 | 25.28 mW |
+| Partition setup, extracted, SS, func | 0 | +63.9 ps | w03 (equal in w01 and w02) | +70.6 ps |
+| Partition hold, extracted, FF | 0 | +5.4 ps | w03 | +12.8 ps |
+| Memory inputs' setup and hold, with times derated by 10% (55 ps) | 0 | checked at 50 ps | w03 | setup +177.1 ps SS, hold +68.5 ps SS and +17.5 ps FF (`runs/excerpts/memory_pins.txt`) |
+| Partition static IR drop at the workload's power (3% / 1.25 = 2.4%, split 0.4% partition and 2.0% top) | 0.4% a rail | 0.272% VDD, 0.243% VSS | w03 (`make ir-maps-partition`) | 0.217% VDD, 0.318% VSS |
+| Partition power, workload window | | 25.3 mW (13.6 mW of it the memories in p03) | w03, p03 | 25.65 mW |
 | Cluster setup, extracted, SS, func | 0 | +21.7 ps | w03 | +36.6 ps |
 | Cluster hold, extracted | 0 | +2.5 ps | w03 | +2.9 ps |
 | Cluster slew, every pin, SS, TT and FF | 320 ps | within the limit | w03 | 2 pins over at SS, by 36.1 and 16.1 ps (FAIL) |
 | Flat timing across the hierarchy, func and shift | setup and hold 0 | setup +21.7 ps SS; hold +14.3 ps SS, +3.7 ps FF | w03 (`make flat-timing`) | setup +25.7 ps SS; hold +18.6 ps SS, +1.0 ps FF |
 | Cluster static IR drop at the workload's power (3% / 1.25 = 2.4%, split 0.4% partition and 2.0% top) | 2.0% a rail | 1.457% VDD, 1.410% VSS; copies within 0.138 mV | w03 (`make ir-maps-cluster`) | 1.628% VDD, 1.616% VSS on the worst copy; copies 10.045 to 11.397 mV (VDD) |
 | Cluster power, workload window | | 223.2 mW (202.3 mW of it the eight partitions at 25.29 mW each) | w03 | 223.5 mW |
-| SLVT share of cells | at most 32% | partition 0% of 32,048, cluster 7.85% of 31,872 | w03 (`make metrics-*`) | partition 0% of 31,262, cluster 7.87% of 31,874 |
+| SLVT share of cells | at most 32% | partition 0% of 32,048, cluster 7.85% of 31,872 | w03 (`make metrics-*`) | partition 0% of 34,082, cluster 7.87% of 31,874 (w04) |
 | Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) | 129.7 x 92.3 um, 1.405:1 |
 | Partition starting utilization | 53% | 52.45% | w03 (`make metrics-partition`) | 53.20% |
 | Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | w03 | 650 x 260 um, 2.50:1 |
@@ -231,12 +213,12 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off yet. On `main` the partition's outline
-  (1.405:1) and the cluster's early and late views, which read no better than
-  flat timing (run w03-views), close the two misses of release 1.0, but the
-  cluster's last whole run (w04) failed on two pins over the slew limit. The
-  fix, a slew margin of 55% in the repair stage (`7928b31`), awaits the
-  sign-off of run w06. Release 1.0 keeps its partition at 1.57:1.
+- Release 1.1 is not signed off yet. The partition is signed off at the new
+  outline on the derated memory checks (w08). The cluster's sign-off on the
+  55% slew margin and the derated checks is run w08, still running, and the
+  cluster's release run, the port-arc check on the new layout and `make
+  handoff` follow it. Release 1.0 keeps its partition at 1.57:1 and its
+  memory checks at 50 ps.
 - The cluster's taps arrive up to 310 ps before the partitions' internal
   clock and are evened out by delay chains of up to 17 buffers. Their
   unshared delay costs hold repair about 6,400 buffers over three stages in
