@@ -132,3 +132,31 @@ to 02:51 UTC beside the cluster's flow::
    PASS  lock         3 of 3 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Cluster layout so far
+---------------------
+
+Synthesis to detailed placement took 5 minutes and the tree stage 4 (02:06
+to 02:16 UTC). The global-route stage took 3,539 s and ended at 03:15 with no
+overflow, 1,365 slew and capacitance buffers in 749 nets (w04: 1,284 in 729)
+and 3,423 hold buffers (w04: 2,297), whose repair took 2,195 s of the stage.
+The partition's views changed with its layout, and its boundary paths now
+need more hold at the top::
+
+   [INFO RSZ-0038] Inserted 1365 buffers in 749 nets.
+       final |       0 |    3423 |            0 |    +0.2% |  10.008 |   0.000 | u_distributor/u_slice3/u_west/vec_data_out[29]$_DFF_P_/D
+
+The first detailed route took 54.5 minutes (w04: 38) and ended at 44 markers
+(w04: 38), with a peak of 22.3 GB. The routed clock trim then took the
+groups from 446.7 to 496.7 ps to within 2.8 ps early and 8.2 ps late of the
+median target of 481.6 ps (w04: one group 18.1 ps late)::
+
+   flow: clock trim 3: groups from 2.8 ps early to 8.2 ps late, 0 buffers swapped, 0 added or removed
+
+The repair on a fresh global route at the 55% slew margin found 1,604 slew
+violations, resized 568 cells and inserted 2,214 buffers in 1,348 nets (w05,
+on w04's placement: 1,625, 576 and 2,301 in 1,385), moved no cell more than
+13.7 um, and left setup at +22.5 ps and hold at +10.0 ps on the estimate
+(w05: -25.6 and +10.0 ps), with 670 hold buffers and a third pass of 40
+buffers in 40 nets. Its stage was saved at 04:49 UTC, and the whole route of
+the repaired placement started then.
