@@ -322,7 +322,7 @@ dash means the stage did not produce the figure.
      - ``w07_whole_signoff.rst``
    * - w08
      - both
-     - whole ``make signoff`` from a fresh clone of ``ee6dbb3`` (derated memory checks, partition hold margin 25 ps): partition SIGNOFF PASS (27), every partition script and its release run (29, lock and record compared) passed; cluster through its global route (no overflow, 1,365 slew and 3,423 hold buffers), first detailed route (44 markers) and repair (setup +22.5 ps, hold +10.0 ps on the estimate), whole route running at the time of this row
+     - whole ``make signoff`` from a fresh clone of ``ee6dbb3`` (derated memory checks, partition hold margin 25 ps): partition SIGNOFF PASS (27), every partition script and its release run (29, lock and record compared) passed; cluster through its global route (no overflow, 1,365 slew and 3,423 hold buffers), first detailed route (44 markers) and repair (setup +22.5 ps, hold +10.0 ps on the estimate) and its whole route (0 markers); stopped in the final stage before the cluster's sign-off
      - +70.6 (partition)
      - 0
      - +12.8 (partition)

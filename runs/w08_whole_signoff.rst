@@ -55,7 +55,7 @@ Steps
    * - ``cluster-layout`` (``make cluster-gds cluster-views cluster-picture``)
      - 02:06:48
      - 
-     - running at the time of this record
+     - stopped at 06:00 in the final stage
 
 Partition
 ---------
@@ -158,5 +158,19 @@ violations, resized 568 cells and inserted 2,214 buffers in 1,348 nets (w05,
 on w04's placement: 1,625, 576 and 2,301 in 1,385), moved no cell more than
 13.7 um, and left setup at +22.5 ps and hold at +10.0 ps on the estimate
 (w05: -25.6 and +10.0 ps), with 670 hold buffers and a third pass of 40
-buffers in 40 nets. Its stage was saved at 04:49 UTC, and the whole route of
-the repaired placement started then.
+buffers in 40 nets. Its stage was saved at 04:49 UTC.
+
+The whole route of the repaired placement took about 60 minutes and ended
+at 0 markers, with a peak of 33.9 GB. The threshold swap found no path within
+10 ps of its limit, so the routed database stands as the repair left it::
+
+   flow: router markers after the repair: 0
+   flow: 0 cells swapped to a faster flavour, 0 of them undone for hold
+
+The run was stopped at 06:00 UTC in the final stage, before the cluster's
+GDS, views and sign-off, at the end of the machine's working period. Every
+stage up to the repair and its route is saved, and ``make signoff`` on the
+same clone and build folder takes the run on from the final stage. On this
+machine the whole run needs about 6.5 hours (partition 50 minutes, cluster
+flow about 4 hours, cluster sign-off about 50 minutes and the checks after
+it), so a run from an empty build folder must span two working periods.

@@ -36,9 +36,11 @@ checks) and every partition script passes: 129.708 x 92.340 um, 1.405:1,
 memories' inputs at +17.48 ps of hold at FF against their derated 55 ps hold
 time, IR drop 0.217% VDD and 0.318% VSS. Its release run (`signoff run
 signoff/partition.toml --release`) gives SIGNOFF PASS with 29 checks, the
-lock and the record compared (w08). The cluster's flow, sign-off and scripts
-are still running in w08, so the cluster is not signed off on this release
-yet, and its figures in the table below are those of run w04.
+lock and the record compared (w08). The cluster's layout reached its routed
+repair, with no router marker left, and the run was stopped before the
+cluster's GDS and sign-off, so the cluster is not signed off on this release
+yet, and its figures in the table below are those of run w04. `make signoff`
+on the same build folder takes it on from the final stage.
 
 The runs before w08, each with its record in `runs/`: w04 signed off the
 partition and failed the cluster's sign-off on two pins over the slew limit,
@@ -215,7 +217,7 @@ Open:
 
 - Release 1.1 is not signed off yet. The partition is signed off at the new
   outline on the derated memory checks (w08). The cluster's sign-off on the
-  55% slew margin and the derated checks is run w08, still running, and the
+  55% slew margin and the derated checks is run w08, stopped before it, and the
   cluster's release run, the port-arc check on the new layout and `make
   handoff` follow it. Release 1.0 keeps its partition at 1.57:1 and its
   memory checks at 50 ps.
@@ -261,7 +263,7 @@ else is fetched.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks that CI runs (`.ci/run`) |
-| `make signoff` | both levels from the sources to GDS, both sign-off runs and the project's own scripts, about five hours on 15 cores of the machine of runs w03 to w05, and over twice that on the machine of w06; a run that is stopped is taken on from its last saved stage by running it again |
+| `make signoff` | both levels from the sources to GDS, both sign-off runs and the project's own scripts, about five hours on 15 cores of the machine of runs w03 to w05, about 6.5 hours on that of w07 and w08, and over twice that on the machine of w06; a run that is stopped is taken on from its last saved stage by running it again |
 | `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF, SDC and IR maps in `build/handoff/` with a manifest, after `make signoff` (`HANDOFF_RUN=name`) |
 | `make bist-netlist` | the memory test over APB on the routed netlists of both levels |
 | `make model-check` | the reference model's self-test and the check of the committed cases |
