@@ -5,19 +5,19 @@ cluster,bench_macs_per_kcycle,32109
 cluster,bench_steady_from_ns,20643
 cluster,bench_steady_to_ns,49335
 cluster,bench_warmup_cycles,1118
-cluster,cell_area_um2,4968.4
+cluster,cell_area_um2,5170.08
 cluster,core_area_um2,166870
 cluster,die_area_um2,169000
 cluster,excepted_endpoints,320
 cluster,exceptions,10
-cluster,hold_slack_ns,0.002857
+cluster,hold_slack_ns,0.007694
 cluster,max_delays_ns,1.111
 cluster,period_ns,1.111
-cluster,power_mw,223.451
-cluster,setup_slack_ns,0.036577
+cluster,power_mw,226.891
+cluster,setup_slack_ns,0.021921
 cluster,synth_cells,12774
 cluster,timed_endpoints,25922
-cluster,wire_length_um,948023
+cluster,wire_length_um,949191
 partition,bench_cycles,29084
 partition,bench_latency_cycles,13
 partition,bench_macs_per_kcycle,4014
