@@ -322,11 +322,11 @@ dash means the stage did not produce the figure.
      - ``w07_whole_signoff.rst``
    * - w08
      - both
-     - whole ``make signoff`` from a fresh clone of ``ee6dbb3`` (derated memory checks, partition hold margin 25 ps): partition SIGNOFF PASS (27), every partition script and its release run (29, lock and record compared) passed; cluster through its global route (no overflow, 1,365 slew and 3,423 hold buffers), first detailed route (44 markers) and repair (setup +22.5 ps, hold +10.0 ps on the estimate) and its whole route (0 markers); stopped in the final stage before the cluster's sign-off
-     - +70.6 (partition)
+     - whole ``make signoff`` from a fresh clone of ``ee6dbb3`` (derated memory checks, partition hold margin 25 ps), in two starts on one build folder: SIGNOFF PASS at both levels (partition 27, cluster 28), 16 steps passed and 0 failed; cluster slew 232.4 ps at worst; flat timing setup +18.6 ps, hold +7.7 ps at FF; top drop 1.652% VDD and 1.640% VSS on the worst copy; the partition's release run passed (29)
+     - +70.6 (partition), +21.9 (cluster)
      - 0
-     - +12.8 (partition)
+     - +12.8 (partition), +7.7 (cluster)
      - 0 (both)
-     - 0 judged markers (partition)
-     - 4,272 (partition)
+     - 0 judged markers (both)
+     - 4,272 (partition), 5,170 (cluster)
      - ``w08_whole_signoff.rst``

@@ -10,6 +10,20 @@ started at 01:15:02 UTC. The landing checks ran beside it on a fresh clone
 of ``68d56aa`` from 01:55 to 02:20 UTC (14 passed, 0 failed), and the
 partition's release run on three threads beside the cluster's flow.
 
+The machine's working period ended at 06:00 UTC with the cluster in its
+final stage. ``make signoff`` was started again at 06:07:01 on the same clone
+and build folder. Every stage saved before was up to date by the content of
+its inputs, so the layout steps went on from the cluster's final stage, while
+the partition's sign-off and scripts ran again on the unchanged partition and
+gave the same figures. The second start ended at 07:22:55 UTC::
+
+   signoff-all cluster-signoff: passed in 2449 s
+   signoff-all flat-timing: passed in 558 s
+   16 passed, 0 failed
+
+Both levels give SIGNOFF PASS in this run and every script passes, so
+release 1.1 is signed off on this run.
+
 Steps
 -----
 
@@ -56,6 +70,50 @@ Steps
      - 02:06:48
      - 
      - stopped at 06:00 in the final stage
+   * - ``partition-layout``, second start
+     - 06:07:01
+     - 10 s
+     - passed, up to date
+   * - ``partition-signoff``, second start
+     - 06:07:11
+     - 1,088 s
+     - passed, SIGNOFF PASS, the same figures
+   * - ``xcheck``, ``xcheck-netlist``, ``scan-shift``, ``metrics-partition``, ``ir-maps-partition``, second start
+     - 06:25:19
+     - 41, 31, 13, 27 and 2 s
+     - passed, the same figures
+   * - ``cluster-layout``, second start
+     - 06:07:13
+     - 1,504 s
+     - passed
+   * - ``cluster-signoff`` (``signoff run signoff/cluster.toml --record -j 11``)
+     - 06:32:17
+     - 2,449 s
+     - passed, SIGNOFF PASS
+   * - ``scan-shift-cluster``
+     - 06:32:17
+     - 459 s
+     - passed
+   * - ``bist-netlist``
+     - 06:39:56
+     - 252 s
+     - passed
+   * - ``bist-netlist-bad``
+     - 06:44:08
+     - 255 s
+     - passed (the bad case fails as it must)
+   * - ``flat-timing``
+     - 07:13:06
+     - 558 s
+     - passed
+   * - ``metrics-cluster``
+     - 07:22:24
+     - 27 s
+     - passed
+   * - ``ir-maps-cluster``
+     - 07:22:51
+     - 4 s
+     - passed
 
 Partition
 ---------
@@ -167,10 +225,271 @@ at 0 markers, with a peak of 33.9 GB. The threshold swap found no path within
    flow: router markers after the repair: 0
    flow: 0 cells swapped to a faster flavour, 0 of them undone for hold
 
-The run was stopped at 06:00 UTC in the final stage, before the cluster's
-GDS, views and sign-off, at the end of the machine's working period. Every
-stage up to the repair and its route is saved, and ``make signoff`` on the
-same clone and build folder takes the run on from the final stage. On this
-machine the whole run needs about 6.5 hours (partition 50 minutes, cluster
-flow about 4 hours, cluster sign-off about 50 minutes and the checks after
-it), so a run from an empty build folder must span two working periods.
+The final stage (06:07 to 06:15 UTC after the second start) read setup
++21.9 ps and hold +3.8 ps at both corners, with no slew or capacitance
+violation. The views stage wrote the early and late view of each corner by
+06:31::
+
+   flow: the writer's 5542 port tables are the nominal analysis within 0.001 ps
+   flow: timing view build/handoff/cluster/spmv_cluster_slow_early.lib, early, 6708 tables from the analysis with derates 0.95 and 1.05
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Time
+   * - synthesis to detailed placement
+     - 02:12
+     - about 5 min
+   * - clock tree
+     - 02:16
+     - 4 min
+   * - global route with repair
+     - 03:15
+     - 59 min
+   * - first detailed route
+     - 04:11
+     - 57 min for the stage
+   * - clock trim on the routed wires
+     - 04:15
+     - 3 min
+   * - repair on a fresh global route
+     - 04:49
+     - 34 min
+   * - whole route again
+     - 05:48
+     - 60 min (peak 33.9 GB)
+   * - threshold swap
+     - 05:50
+     - 1 min
+   * - final and GDS (after the second start)
+     - 06:15
+     - 8 min
+   * - views (early and late at SS, TT and FF) and picture
+     - 06:32
+     - 17 min
+
+The cluster flow took 3 h 46 min of work (w04: 3 h 32 min). The
+global-route stage is the longer part. The partition's new views need 1,126
+more hold buffers at the top on the global routes than in w04 (3,423 against
+2,297), while the tree stage inserts 3,016 (w04: 3,165) and the repair 670
+(w04: 1,113).
+
+Cluster sign-off
+----------------
+
+``signoff run signoff/cluster.toml --record -j 11`` from 06:32:17 to 07:13:06
+(2,449 s). Every check passes. The tool's own lines::
+
+   PASS  electrical   13 of 13 items passed, 81 s
+   PASS  slack        30 of 30 items passed, 82 s
+   PASS  ir           2 of 2 items passed, 1678 s
+   PASS  routing      6 of 6 items passed, 1757 s
+   PASS  mutants      2 of 2 items passed, 2007 s
+           note: survivor 92 (control): rtl/partition/spmv_job_registers.sv:52: u_part7.u_sequencer.u_registers.cfg_valid inverted as the condition of 'if (cfg_valid) begin', in the logic of u_part7.u_sequencer.u_registers.request_data
+   PASS  drc          3 of 3 items passed, 2446 s
+           note: the deck ran on 338 of the die's 1690 windows; --seed draws others
+           note: 439160 markers lie in 19 rules that stock blocks break too, and are not judged
+   figures: ... synth_cells=12774 die_area_um2=1.69e+05 core_area_um2=1.6687e+05
+     cell_area_um2=5170.1 wire_length_um=9.4919e+05 power_mw=226.89
+     period_ns=1.111 setup_slack_ns=0.021921 hold_slack_ns=0.007694
+     timed_endpoints=25922 exceptions=10
+   SIGNOFF PASS cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The items behind the figures::
+
+   setup/func/SS  0.021921 ns (at least 0), u_merger/u_slice0/u_near/res_data_out[18]$_DFF_P_/QN to u_merger/u_slice0/u_east/res_data_out[18]$_DFF_P_/D
+   hold/func/FF   0.007694 ns (at least 0), pwdata[9] to u_apb_pclk/request_wdata[9]$_DFFE_PP_/D
+   slew/func/SS   0 pins over; worst place14091/A 0.2324 ns (at most 0.32)
+   drop/VDD       1.6524 % (at most 2), 11.6 mV at u_part3 (535.014, 179.948)
+   drop/VSS       1.6397 % (at most 2), 11.5 mV at u_part0 (115.014, 179.564)
+
+The slew margin of 55% in the repair (``7928b31``) clears the miss of w04,
+whose worst pin read 356.1 ps at SS; the worst pin now reads 232.4 ps. The
+worst setup path moved from the stream inputs to the merger's east stage,
++21.9 ps (w04: +36.6 ps), and the worst hold is an APB input at FF, +7.7 ps
+(w04: +2.9 ps).
+
+The cluster's simulations on the netlists
+-----------------------------------------
+
+Scan shift on the routed netlists of both levels, and the memory test over
+APB with its bad case::
+
+   scan_shift: PASS: 9 chains of 4397, 4389, 4389, 4389, 4380, 4380, 4388, 4404, 83 flops
+   BIST length: 1326 clk cycles, 148 pclk cycles from the start of the BIST_START write to the fall of bist_mode
+   bist_netlist: PASS: all 72 memories passed the test
+   bist_netlist: FAIL: memory 48 (u_part5/u_window/g_bank[2].u_bank/u_macro) alone failed the test
+   bist_netlist: failed as the bad case expects
+
+The project's checks on the cluster
+-----------------------------------
+
+Flat timing across the hierarchy, both netlists and every copy's SPEF, with
+the memories' derated checks of ``constraints/cluster.func.sdc`` and
+``constraints/cluster.shift.sdc``::
+
+   flat_timing: func SS: setup WNS 18.6 ps TNS 0.0 ps, hold WNS 18.5 ps TNS 0.0 ps, endpoints 80632, unannotated 0, worst across a boundary: setup 93.1 ps (u_part3/u_sequencer/u_credit/u_ring/done[0]$_SDFF_PN1_/QN to u_part4/u_sequencer/u_registers/g_set[0].u_set/g_entry[23].entry[7]$_DFF_P_/SI), hold 38.6 ps (u_part1/u_result/res_data[33]$_DFFE_PP_/QN to u_merger/u_slice1/u_near/res_data_out[33]$_DFF_P_/D); PASS
+   flat_timing: shift SS: setup WNS 835.7 ps TNS 0.0 ps, hold WNS 18.5 ps TNS 0.0 ps, ...; PASS
+   flat_timing: func FF: setup WNS 190.8 ps TNS 0.0 ps (setup not judged at FF), hold WNS 7.7 ps TNS 0.0 ps, endpoints 80632, unannotated 0, worst across a boundary: ... hold 14.2 ps (u_distributor/u_slice5/u_control_near/bist_addr_out[3]$_DFF_P_/QN to u_part5/u_bist/memory_addr[3]$_DFF_P_/D); PASS
+   flat_timing: shift FF: setup WNS 988.6 ps TNS 0.0 ps (setup not judged at FF), hold WNS 7.7 ps TNS 0.0 ps, ...; PASS
+   flat_timing: every bit of every copy passes 2 stages in and 2 out
+   flat_timing: PASS
+
+Flat setup at SS reads 18.6 ps against 21.9 ps in the cluster's own sign-off
+with the partition's views. The worst hold across a boundary at FF is
+14.2 ps (w04: 1.0 ps), because the partition's larger hold margin also
+reaches its input registers.
+
+Channels, SLVT share and the port-register clock (``make metrics-cluster``,
+16 passed, 0 failed)::
+
+   metrics: PASS slvt_share: 7.36% (2489 of 33796 cells), at most 32%
+   metrics: PASS channel_row0_column0_1: 10.260 um between u_part0 and u_part1, at most 12 um
+   metrics: PASS channel_row0_column1_2: 10.308 um between u_part1 and u_part2, at most 12 um
+   metrics: PASS channel_column0_rows: 7.644 um between u_part0 and u_part4, at most 12 um
+   metrics: PASS port_skew_west_clk: 1056 registers on clk, insertion 515.4 to 538.4 ps, mean 526.9 ps, skew 23.0 ps, farthest 18.4 ps from the mean 520.0 ps of the port registers (all registers 516.7 ps) at u_distributor/u_slice7/u_west/band_data_out[46]$_DFF_P_, within 30.0 ps
+   metrics: PASS port_skew_east_clk: 520 registers on clk, insertion 503.9 to 515.7 ps, mean 509.4 ps, skew 11.8 ps, farthest 16.1 ps from the mean 520.0 ps ...
+   metrics: PASS port_skew_north_clk: 433 registers on clk, insertion 505.3 to 535.5 ps, mean 516.3 ps, skew 30.1 ps, farthest 15.5 ps from the mean 520.0 ps ...
+   metrics: PASS port_skew_north_pclk: 83 registers on pclk, insertion 87.2 to 92.6 ps, mean 89.8 ps, skew 5.4 ps, farthest 2.7 ps from the mean 89.8 ps ...
+
+The port registers stand up to 18.4 ps from their mean (w04: 10.3 ps),
+within the tree's 30 ps. The routed trim's wider spread between groups
+(2.8 ps early to 8.2 ps late) and the east group's earlier mean account for
+the difference.
+
+Each copy's drop
+----------------
+
+``make ir-maps-cluster`` on the sign-off run's IR results. The maps are
+``doc/images/cluster_ir_vdd.png`` and ``doc/images/cluster_ir_vss.png``, and
+the partition's are ``doc/images/partition_ir_vdd.png`` and
+``doc/images/partition_ir_vss.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Column
+     - VDD, w08
+     - VSS, w08
+     - VDD, w04
+     - VSS, w04
+   * - u_part0
+     - 0
+     - 11.305 mV (1.615%)
+     - 11.478 mV (1.640%)
+     - 11.145 mV (1.592%)
+     - 11.310 mV (1.616%)
+   * - u_part1
+     - 1
+     - 10.236 mV (1.462%)
+     - 10.509 mV (1.501%)
+     - 10.090 mV (1.441%)
+     - 10.358 mV (1.480%)
+   * - u_part2
+     - 2
+     - 10.683 mV (1.526%)
+     - 10.058 mV (1.437%)
+     - 10.528 mV (1.504%)
+     - 9.910 mV (1.416%)
+   * - u_part3
+     - 3
+     - 11.567 mV (1.652%)
+     - 11.055 mV (1.579%)
+     - 11.397 mV (1.628%)
+     - 10.892 mV (1.556%)
+   * - u_part4
+     - 0
+     - 11.282 mV (1.612%)
+     - 11.440 mV (1.634%)
+     - 11.112 mV (1.587%)
+     - 11.270 mV (1.610%)
+   * - u_part5
+     - 1
+     - 10.194 mV (1.456%)
+     - 10.444 mV (1.492%)
+     - 10.045 mV (1.435%)
+     - 10.290 mV (1.470%)
+   * - u_part6
+     - 2
+     - 10.651 mV (1.522%)
+     - 10.004 mV (1.429%)
+     - 10.493 mV (1.499%)
+     - 9.858 mV (1.408%)
+   * - u_part7
+     - 3
+     - 11.553 mV (1.650%)
+     - 10.992 mV (1.570%)
+     - 11.384 mV (1.626%)
+     - 10.832 mV (1.547%)
+
+::
+
+   ir_maps: VDD: copies 10.194 to 11.567 mV, spread 1.373 mV
+   ir_maps: VSS: copies 10.004 to 11.478 mV, spread 1.474 mV
+
+Every copy drops about 0.15 mV more than in w04, in proportion to the power,
+226.9 mW against 223.5 mW (the partition's 25.65 mW against 25.28 mW, from
+its added hold buffers). The worst column reads 1.652% on VDD and 1.640% on
+VSS, within the top's 2.0%. With the partition's own 0.217% and 0.318% the
+worst copy totals 1.87% and 1.96%, within 3% / 1.25 = 2.4%.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - w04 (before the derate)
+     - w08
+   * - memories' setup and hold time in the constraints
+     - 50 ps (delays derated only)
+     - 55 ps (checks derated by 10%)
+   * - memory inputs: setup at SS, hold at SS and FF
+     - +176.88, +48.63 and +13.17 ps
+     - +177.14, +68.50 and +17.48 ps
+   * - partition sign-off
+     - SIGNOFF PASS, 27
+     - SIGNOFF PASS, 27
+   * - partition setup at SS, hold at FF
+     - +53.7 ps, +8.9 ps
+     - +70.6 ps, +12.8 ps
+   * - partition cells, cell area, power
+     - 31,262, 4,059.6 um2, 25.28 mW
+     - 34,082, 4,272.1 um2, 25.65 mW
+   * - partition IR drop
+     - 0.227% VDD, 0.323% VSS
+     - 0.217% VDD, 0.318% VSS
+   * - cluster sign-off
+     - SIGNOFF FAIL, 27 passed, electrical failed (2 pins over the slew limit)
+     - SIGNOFF PASS, 28
+   * - cluster setup at SS, hold at FF (sign-off)
+     - +36.6 ps, +2.9 ps
+     - +21.9 ps, +7.7 ps
+   * - cluster worst slew at SS
+     - 356.1 ps (2 pins over 320 ps)
+     - 232.4 ps
+   * - flat timing: setup at SS, hold at SS and FF
+     - +25.7, +18.6 and +1.0 ps
+     - +18.6, +18.5 and +7.7 ps
+   * - worst copy's top drop, VDD and VSS
+     - 1.628%, 1.616%
+     - 1.652%, 1.640%
+   * - port registers from the mean
+     - 10.3 ps
+     - 18.4 ps
+   * - cluster cells, SLVT share
+     - 31,874, 7.87%
+     - 33,796, 7.36%
+   * - hold buffers in the cluster's tree, global-route and repair stages
+     - 3,165, 2,297 and 1,113
+     - 3,016, 3,423 and 670
+   * - cluster power
+     - 223.5 mW
+     - 226.9 mW
+   * - whole run
+     - 5 h 19 min, 15 passed, 1 failed (``cluster-signoff``)
+     - 6 h 1 min of work in two starts (4 h 45 min and 1 h 16 min), 16 passed, 0 failed
