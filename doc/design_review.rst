@@ -361,8 +361,8 @@ no flow was run.
        by side.
      - ``scripts/check_floorplan.tcl`` (channel widths and the free slot)
        with its bad case ``make cluster-check-bad``, and
-       ``make metrics-cluster`` on the routed cluster of run w04: channels
-       10.260 to 10.308 um, every port-register group within 10.3 ps of the
+       ``make metrics-cluster`` on the routed cluster of run w08: channels
+       10.260 to 10.308 um, every port-register group within 18.4 ps of the
        mean (PASS)
    * - V2
      - At SS, flat timing reads ``clk`` to ``res_data[0]`` at 543.0 ps early
@@ -389,8 +389,8 @@ no flow was run.
        sees the same bumps becomes a table of each copy's phase, bumps and
        feed points, checked against the plan.
      - ``make cluster-sources`` and its bad case ``make cluster-sources-bad``,
-       the drop of each copy in the IR maps of run w04 (worst column 1.628%
-       VDD and 1.616% VSS)
+       the drop of each copy in the IR maps of run w08 (worst column 1.652%
+       VDD and 1.640% VSS)
 
 These cases were also worked on the planned outline and held: the
 utilization, the fit of the memories in the west half, the pin count of

@@ -13,14 +13,13 @@ are on the north edge. The ports and registers are specified in
 
 Every figure below names the run that gave it. Release 1.1 keeps the
 cluster's outline, ports, layers and bump array and changes only the
-partition's outline and the array pitch. Its first whole ``make signoff``,
-run w04, gives SIGNOFF PASS for the partition and fails the cluster's
-sign-off on two pins over the slew limit, with every other check passing.
-Run w03 is release 1.0's whole ``make signoff`` from a clean
-checkout, whose layouts (138.0 x 88.0 um partitions at a 150 x 100 um pitch)
-give SIGNOFF PASS at both levels. Figures named after w03 and earlier runs
-(c08, p03) were measured on release 1.0's layouts and have not been measured
-again on release 1.1's, and ``runs/`` holds the record of each.
+partition's outline and the array pitch. Its whole ``make signoff``, run w08,
+gives SIGNOFF PASS at both levels, and every project script passes. Run w03
+is release 1.0's whole ``make signoff``, whose layouts (138.0 x 88.0 um
+partitions at a 150 x 100 um pitch) also give SIGNOFF PASS at both levels.
+Figures named after w03 and earlier runs (c08, p03) were measured on release
+1.0's layouts and have not been measured again on release 1.1's, and
+``runs/`` holds the record of each.
 Figures that rest on the memories' typical-only view or on the assumed memory
 power of 1.5 mW a macro are estimates.
 
@@ -103,9 +102,8 @@ Latency, senders and the consumer
 Port to port, the last beat of a row group leaves the east edge exactly 17
 cycles after the group's last band word was on ``band_valid`` at the west edge.
 The figure is the same for every group and every one of the eight copies (run
-w03, sign-off's ``+test=workload`` bench, smallest and largest latency both 17
-cycles), against
-the bound of 20. The vector unit downstream can therefore schedule each result
+w08, sign-off's ``+test=workload`` bench, smallest and largest latency both 17
+cycles), against the bound of 20. The vector unit downstream can therefore schedule each result
 slot on a fixed latency. The cluster adds two register stages to each
 direction of every stream, the same for every copy, and the partition adds 13.
 
@@ -125,9 +123,9 @@ Clock at the ports
 
 ``clk`` enters at the middle of the north edge. The cluster's timing views
 carry the insertion delay to the port registers, and the port budgets count
-from its mean. ``make metrics-cluster`` on the routed
-cluster of run w03 gives the late arrival at the slow corner, with the
-derates of the constraints:
+from its mean. ``make metrics-cluster`` on the routed cluster of run w08
+gives the late arrival at the slow corner, with the derates of the
+constraints:
 
 .. list-table::
    :header-rows: 1
@@ -141,35 +139,34 @@ derates of the constraints:
    * - west streams
      - ``clk``
      - 1,056
-     - 519.0 to 541.2 ps
-     - 530.1 ps
-     - 13.1 ps
+     - 515.4 to 538.4 ps
+     - 526.9 ps
+     - 18.4 ps
    * - east results
      - ``clk``
      - 520
-     - 528.9 to 540.0 ps
-     - 535.3 ps
-     - 7.9 ps
+     - 503.9 to 515.7 ps
+     - 509.4 ps
+     - 16.1 ps
    * - north edge
      - ``clk``
      - 433
-     - 521.4 to 541.2 ps
-     - 533.0 ps
-     - 10.7 ps
+     - 505.3 to 535.5 ps
+     - 516.3 ps
+     - 15.5 ps
    * - north edge, APB
      - ``pclk``
      - 83
-     - 87.5 to 91.8 ps
-     - 89.5 ps
-     - 2.2 ps
+     - 87.2 to 92.6 ps
+     - 89.8 ps
+     - 2.7 ps
 
-The mean of all ``clk`` port registers is 532.1 ps in this count (520.7 ps
-in c08, where the east registers stood 35.0 ps from it). The clock check of
-the w03 sign-off run, which counts 1,961 ``clk`` and 83 ``pclk`` port
-registers, reads the mean arrival as 496.0 ps at SS, 369.5 ps at TT and
-297.9 ps at FF for ``clk``, and 81.8, 59.1 and 47.0 ps for ``pclk``. The
-farthest ``clk`` port register is 12.3 ps from the mean at SS, 17.5 ps at TT
-and 24.9 ps at FF, and the farthest ``pclk`` one 1.9 to 2.1 ps.
+The mean of all ``clk`` port registers is 520.0 ps in this count. The clock
+check of the w08 sign-off run, which counts 1,961 ``clk`` and 83 ``pclk``
+port registers, reads the mean arrival as 481.8 ps at SS, 359.7 ps at TT and
+290.7 ps at FF for ``clk``, and 82.1, 59.5 and 47.3 ps for ``pclk``. The
+farthest ``clk`` port register is 19.3 ps from the mean at SS, 24.6 ps at TT
+and 28.9 ps at FF, and the farthest ``pclk`` one 2.4 to 2.9 ps.
 Use these figures to balance the chip's clock to the senders'
 and the consumer's registers against the cluster's.
 
@@ -250,7 +247,7 @@ memories, which hold no live data when every partition is idle.
 
 ``make bist-netlist`` runs this procedure on the routed cluster netlist with
 the routed partition netlist in every copy and the memory model, without
-delays. On the netlists of run w03 every memory passes. The test
+delays. On the netlists of run w08 every memory passes. The test
 holds ``bist_mode`` at every partition for 1,296 ``clk`` cycles and ends
 1,326 ``clk`` cycles (148 ``pclk`` cycles) after the ``BIST_START`` write
 begins, inside the 1,280 to 1,500 cycles that ``doc/interface.rst`` states.
@@ -261,7 +258,7 @@ test then reports memory 48 alone.
 Power
 -----
 
-The cluster draws 223.2 mW at the peak workload (run w03, sign-off power of
+The cluster draws 226.9 mW at the peak workload (run w08, sign-off power of
 the final netlist at TT, ``clk`` at 1.111 ns, counted over the steady window of
 ``+test=workload`` from 20,643 to 49,335 ns). The workload is a 27-diagonal band
 with random data, with every partition streaming and refill active.
@@ -272,19 +269,18 @@ with random data, with every partition streaming and refill active.
    * - Part
      - Power
      - Run
-   * - eight partitions, 25.29 mW each
-     - 202.3 mW
-     - w03
-   * - of which the memories, 13.58 mW in each partition (estimate)
-     - 108.6 mW
-     - w03
-   * - top's own cells (the cluster less its partitions), of which the
-       clock tree draws 5.9 mW
-     - 20.9 mW
-     - w03
+   * - eight partitions, 25.65 mW each
+     - 205.2 mW
+     - w08
+   * - of which the memories, 13.50 mW in each partition (estimate)
+     - 108.0 mW
+     - w08
+   * - top's own cells (the cluster less its partitions)
+     - 21.7 mW
+     - w08
    * - cluster
-     - 223.2 mW
-     - w03
+     - 226.9 mW
+     - w08
 
 The memory power is the specification's assumed 1.5 mW a macro, because the
 kit's view of the memory has only placeholder power tables, so the partition
@@ -307,16 +303,16 @@ at the bumps. On release 1.0's layout the static drop at the workload's
 power is 1.457% on VDD and 1.410% on VSS in the top and 0.272% and 0.243%
 inside a partition (run w03), 1.73% in all against 3% / 1.25 = 2.4%. On
 release 1.1's layout the drop in the top differs from one column of copies to
-the next (Bump plan), at most 1.628% on VDD and 1.616% on VSS (run w04), and
-inside a partition runs p12 and w04 give 0.227% on VDD and 0.323% on VSS,
-within the partition's 0.4% share.
+the next (Bump plan), at most 1.652% on VDD and 1.640% on VSS (run w08), and
+inside a partition run w08 gives 0.217% on VDD and 0.318% on VSS, within the
+partition's 0.4% share. The worst copy totals 1.87% on VDD and 1.96% on VSS.
 
 Bump plan
 ---------
 
-Supply enters only from the chip's bump array. The IR figures of runs w03 and
-c10 assume the following array over the cluster, the same in releases 1.0 and
-1.1. Positions are from the cluster's origin, its lower left corner, with the
+Supply enters only from the chip's bump array. The IR figures of runs w03,
+c10 and w08 assume the following array over the cluster, the same in releases
+1.0 and 1.1. Positions are from the cluster's origin, its lower left corner, with the
 cluster placed R0.
 
 .. list-table::
@@ -344,8 +340,7 @@ cluster placed R0.
        points 5.33 um apart, nine for each pad and fewer where the pad
        crosses the outline
    * - bumps over the outline
-     - 84, 42 of each net, with 312 feed points for each net (w03, on the
-       same outline and top grid)
+     - 84, 42 of each net, with 312 feed points for each net (w08)
 
 The bumps on the cluster's edges (the columns at x = 0 and 650 um and the rows
 at y = 5 and 255 um) also feed the neighbouring clusters. The IR figure
@@ -404,10 +399,10 @@ every copy at the same points on its M6 pins, and only the bumps above differ.
 The drop expected for each column, from release 1.0's runs with the bump array
 moved, is derived under Floorplan in ``doc/specification.rst``. The worst is
 1.693% on VDD in column 3 and 1.671% on VSS in column 0, within the top's
-share of 2.0%. On the 1.1 layout (run w04) the worst copies drop 1.628% on
-VDD (``u_part3``, column 3) and 1.616% on VSS (``u_part0``, column 0), and
-the copies of columns 1 and 2 between 1.408% and 1.504%; each copy's drop is
-tabulated in ``runs/w04_whole_signoff.rst``.
+share of 2.0%. On the 1.1 layout (run w08) the worst copies drop 1.652% on
+VDD (``u_part3``, column 3) and 1.640% on VSS (``u_part0``, column 0), and
+the copies of columns 1 and 2 between 1.429% and 1.526%. Each copy's drop is
+tabulated in ``runs/w08_whole_signoff.rst``.
 
 ``flow/cluster/bumps.tcl`` (``make cluster-sources``) lays out the array at
 the phase above and writes the feed points for ``signoff/cluster_sources.toml``,
@@ -464,36 +459,13 @@ is not the cluster that was signed off.
 Open items
 ----------
 
-Run w03, a whole ``make signoff`` from a clean checkout, gives SIGNOFF PASS
-at both levels, and ``make flat-timing``, the scan shift simulations, the
-memory test on the netlists, the IR maps and the cluster's metrics pass. One
-listed miss remains, in ``signoff/pending``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Figure
-     - Run
-   * - partition outline ratio (``make metrics-partition``)
-     - 1.568:1 (138.024 x 88.020 um) against about 1.4:1. The bump period fixes
-       the pitch at 150 x 100 um and the channels may be at most 12 um wide.
-       The trade is tabulated under Floorplan in ``doc/specification.rst``.
-     - p01, the same outline in p03
-
-Release 1.1's first whole run (w04) passes ``make metrics-partition``
-(1.405:1) and leaves one miss, in the cluster's sign-off:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Figure
-     - Run
-   * - cluster slew (sign-off ``electrical``)
-     - two pins over the 320 ps limit at SS, 356.1 and 336.1 ps, at the ends
-       of top-level wires of 239.8 and 179.3 um with one driver each
-     - w04
+Run w08, release 1.1's whole ``make signoff``, gives SIGNOFF PASS at both
+levels, and ``make flat-timing``, the scan shift simulations, the memory test
+on the netlists, the IR maps and the metrics of both levels pass, so
+``signoff/pending`` is empty. The weaknesses that remain without a missed
+target (the tap delay chains and their hold buffers, the repair's estimate of
+the long top-level wires, the surviving mutants and the APB master that drops
+an access) are listed in the README.
 
 Views
 -----
@@ -896,9 +868,9 @@ and an output delay the budget less it, early for ``-min`` and late for
 sign-off takes at that corner, so the numbers differ by corner. Use the file
 of the corner that you time. A second session reads each file back on the
 layout, and every port path must keep the constraints' slack: all 3,350 do,
-within 0.001 ps, at every corner and in both modes (run w03-views).
+within 0.001 ps, at every corner and in both modes (run w08).
 
-.. list-table:: The clock's arrival at the reference registers, run w03-views (ps)
+.. list-table:: The clock's arrival at the reference registers, run w08 (ps)
    :header-rows: 1
 
    * - Corner
@@ -907,20 +879,20 @@ within 0.001 ps, at every corner and in both modes (run w03-views).
      - ``pclk`` early
      - ``pclk`` late
    * - SS
-     - 460.01
-     - 531.93
-     - 74.03
-     - 89.48
+     - 446.56
+     - 516.97
+     - 74.35
+     - 89.81
    * - TT
-     - 344.28
-     - 394.65
-     - 53.85
-     - 64.35
+     - 335.54
+     - 383.77
+     - 54.19
+     - 64.69
    * - FF
-     - 278.20
-     - 317.51
-     - 43.10
-     - 50.90
+     - 271.04
+     - 310.29
+     - 43.36
+     - 51.31
 
 Each file names its register in its head. Read it with ``spmv_cluster.v``,
 the partition's view of the same corner and the kit's libraries of that
@@ -938,5 +910,5 @@ Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. In ``shift``
 mode both are 1, ``clk`` runs at 100 MHz and the chains shift from ``scan_in``
 to ``scan_out``. Chains 0 to 7 are in the ``clk`` domain and run through chain
 ``k`` of every partition in turn and then the top's own flip-flops. Chain 8 is
-in the ``pclk`` domain. The scan shift simulation of the w03 netlists passes on
-all nine chains (4,364 to 4,404 flip-flops, and 83).
+in the ``pclk`` domain. The scan shift simulation of the w08 netlists passes on
+all nine chains (4,380 to 4,404 flip-flops, and 83).

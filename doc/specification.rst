@@ -619,8 +619,8 @@ static drop at a copy's supply pins, at the workload's power.
      - 1.405:1
      - 140 x 100 um
      - 10.29 and 7.66 um
-     - 53.2% (p12, w04)
-     - 1.628% and 1.616% on the worst copies, columns 0 and 3 (w04)
+     - 53.2% (p12, w08)
+     - 1.652% and 1.640% on the worst copies, columns 3 and 0 (w08)
      - release 1.1
 
 Data flow
@@ -712,10 +712,10 @@ Because the columns no longer drop alike, the top's share must hold for the
 worst column. The expected worst is 1.693% on VDD (column 3, c08-x15) and
 1.671% on VSS (column 0, c08-x35). With the 1.0 partition's own 0.272% and
 0.243% (w03) that is 1.965% and 1.914%, within 2.4%. Inside the smaller
-partition, run p12 measures 0.227% on VDD and 0.323% on VSS, within the 0.4%
-share. The built layout (w04) measures 1.628% on VDD in column 3 and 1.616%
-on VSS in column 0, with columns 1 and 2 at 1.435% to 1.504%, which with the
-partition's own drop gives 1.86% and 1.94%.
+partition, run w08 measures 0.217% on VDD and 0.318% on VSS, within the 0.4%
+share. The built layout (w08) measures 1.652% on VDD in column 3 and 1.640%
+on VSS in column 0, with columns 1 and 2 at 1.429% to 1.526%, which with the
+partition's own drop gives 1.87% and 1.96%.
 
 Timing budgets
 --------------
