@@ -322,7 +322,7 @@ dash means the stage did not produce the figure.
      - ``w07_whole_signoff.rst``
    * - w08
      - both
-     - whole ``make signoff`` from a fresh clone of ``ee6dbb3`` (derated memory checks, partition hold margin 25 ps), in two starts on one build folder: SIGNOFF PASS at both levels (partition 27, cluster 28), 16 steps passed and 0 failed; cluster slew 232.4 ps at worst; flat timing setup +18.6 ps, hold +7.7 ps at FF; top drop 1.652% VDD and 1.640% VSS on the worst copy; the partition's release run passed (29)
+     - whole ``make signoff`` from a fresh clone of ``ee6dbb3`` (derated memory checks, partition hold margin 25 ps), in two starts on one build folder: SIGNOFF PASS at both levels (partition 27, cluster 28), 16 steps passed and 0 failed; cluster slew 232.4 ps at worst; flat timing setup +18.6 ps, hold +7.7 ps at FF; top drop 1.652% VDD and 1.640% VSS on the worst copy; release runs passed (partition 29, cluster 30), port arcs and hand-off passed; ``make cluster-check`` fails ``register_reach`` at 31.4 um against 30 um
      - +70.6 (partition), +21.9 (cluster)
      - 0
      - +12.8 (partition), +7.7 (cluster)

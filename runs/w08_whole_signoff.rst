@@ -436,6 +436,110 @@ its added hold buffers). The worst column reads 1.652% on VDD and 1.640% on
 VSS, within the top's 2.0%. With the partition's own 0.217% and 0.318% the
 worst copy totals 1.87% and 1.96%, within 3% / 1.25 = 2.4%.
 
+Cluster release run, views and hand-off
+---------------------------------------
+
+These ran after the whole run on the same build folder, each beside the
+next where their inputs allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Tree
+     - Started (UTC)
+     - Time
+     - Verdict
+   * - ``make cluster-handoff-sdc CLUSTER_THREADS=2``
+     - the run's clone (``ee6dbb3``)
+     - 06:45
+     - about 25 min, beside the cluster's sign-off
+     - passed, six SDC, each read back
+   * - ``signoff run signoff/cluster.toml --release -j 8 --out build/release_runs/cluster``
+     - the project's work tree at ``cb5a88a``, with the run's ``runs/signoff.csv``
+     - 07:26:13
+     - 3,108 s
+     - SIGNOFF PASS, 30 checks, lock 3 of 3 and record 21 of 21
+   * - ``make port-arcs PORT_ARCS_THREADS=3 PORT_ARCS_RUN="w08 layout"``
+     - the run's clone
+     - 07:25
+     - about 40 min
+     - PASS, 16,626 arcs
+   * - ``make cluster-views-bad CLUSTER_THREADS=3``
+     - the run's clone
+     - 08:05
+     - about 4 min
+     - passed: the check refused the views written the 1.0 way
+   * - ``HANDOFF_RUN=w08 make handoff``
+     - the run's clone
+     - 08:12
+     - about 2 min
+     - passed, 33 files, 17 loaded
+   * - ``make cluster-check``
+     - the run's clone
+     - 07:50
+     - about 2 min
+     - FAIL on ``register_reach``, 22 of 23 items passed
+
+The release run's own lines::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The port arcs and their bad case::
+
+   port_arcs: SS: read with read_liberty -min and -max, the pair gives each side's own figures on all 6700 (largest difference 0.00 ps)
+   port_arcs: PASS all 16626 arcs of 6 views read no better than flat timing by more than 1.0 ps; largest +0.0 ps, band_data[246] setup to clk in the early view at SS
+   port_arcs: FAIL 16527 of 16626 arcs read better than flat timing by more than 1.0 ps; largest +72.8 ps, clk to vec_credit[4], early in the early view at SS
+   port_arcs: the bad case was refused, as it must be
+
+The hand-off constraints read back with every port path at the constraints'
+slack, at every corner and in both modes::
+
+   flow: build/handoff/cluster/spmv_cluster_slow.func.sdc gives the constraints' slack on all 3350 port path sets within 0.001 ps
+
+``make handoff`` collected 33 files with their manifest and loaded each LEF,
+Liberty and SDC file once (``load_check: PASS all 17 files loaded``). The
+manifest names commit ``ee6dbb3`` with a modified tree, because the run had
+rewritten two committed outputs, ``runs/signoff.csv`` and
+``doc/images/cluster_layout.png``, which were then committed as the run's
+figures.
+
+The cluster's floorplan check
+-----------------------------
+
+``make cluster-check`` is not a step of ``make signoff``, and was run on
+w08's placed database after the whole run. It fails one item::
+
+   check: PASS channels: columns 10.260 10.308 um, at least 9.944; rows 7.644 um, at least 5.240; at most 12
+   check: PASS free_slot: u_part0-u_part1 2.322, u_part1-u_part2 2.376, u_part2-u_part3 2.376, u_part4-u_part5 2.322, u_part5-u_part6 2.376, u_part6-u_part7 2.376 um, at least 1.944 (two BUFx12f_ASAP7_75t_L)
+   check: FAIL register_reach: farthest 31.4 um (u_part2/res_valid), 1 pins beyond 30 um
+   22 passed, 1 failed
+
+The final database gives the same figure. A probe on it lists the pin's
+net::
+
+   pin at 459.612 169.152
+     u_merger/u_slice2/u_near/_131_ AND3x4_ASAP7_75t_SL at 460.998 197.64
+
+``res_valid`` is the lowest pin of its result group (``res_data[63]`` stands
+at y = 190.8 um), but its stage register stands at the north end of the
+fence. The register reads the pin through an AND3, and
+``flow/cluster/stage_order.tcl`` follows only buffers and inverters from a
+register to its partition pin, so it leaves this register out of the order
+and the placer's place stands. In c11 the farthest register was 23.8 um
+away. The fix is to follow any single gate there, as the check itself does.
+It changes the layout and waits for the next run. The path itself has ample
+margin in flat timing of w08 (a probe with ``report_checks -through
+u_part2/res_valid``)::
+
+   u_part2/u_result/res_valid$_SDFF_PN0_ to u_merger/u_slice2/u_near/res_valid_out$_SDFF_PN0_
+   max, SS:  804.3   slack (MET)
+   min, SS:  102.0   slack (MET)
+
+The miss stands in ``signoff/pending`` under ``cluster-check``.
+
 Before and after
 ----------------
 
@@ -490,6 +594,19 @@ Before and after
    * - cluster power
      - 223.5 mW
      - 226.9 mW
+   * - ``make cluster-check``, farthest stage register
+     - not recorded
+     - 31.4 um (FAIL, c11: 23.8 um)
    * - whole run
      - 5 h 19 min, 15 passed, 1 failed (``cluster-signoff``)
      - 6 h 1 min of work in two starts (4 h 45 min and 1 h 16 min), 16 passed, 0 failed
+
+Not run or not judged
+---------------------
+
+The DRC deck ran on 338 of the cluster's 1,690 windows, as sign-off draws
+them, so the whole die was not checked in this run. The cases with the bump
+array moved (w03-swap, w03-half) have not been run on this layout. The
+memory-pin probe (``runs/excerpts/memory_pins.tcl``) was run on the
+partition's sign-off parasitics only; at the top, the memories' derated
+checks act in flat timing, which passes.

@@ -11,7 +11,7 @@ gives software a register view over APB, with a March C- memory test over all
 
 ![The routed cluster](doc/images/cluster_layout.png)
 
-The routed cluster (run w04), 650 x 260 um. The eight partitions stand in four
+The routed cluster (run w08), 650 x 260 um. The eight partitions stand in four
 columns and two rows at a pitch of 140 x 100 um, with their nine memories each
 on the west half, and the top's registers fill the strips and the channels
 between them. The partition's own picture is in
@@ -19,28 +19,31 @@ between them. The partition's own picture is in
 
 ## Status
 
-Release 1.1 is in progress on `main` and is not released: the released design
-is still release 1.0 (below), built from commit `4fb90e0` (tag `v1.0`), whose
-layouts are those of run w03.
+Release 1.1 is signed off. It is the tag `v1.1`, and its layouts are those
+of run w08, a whole `make signoff` from a fresh clone of commit `ee6dbb3`
+(`runs/w08_whole_signoff.rst`). Every figure of release 1.1 in this README
+comes from w08 unless another run is named, and no file that builds the
+design has changed between `ee6dbb3` and the tag.
 
-Release 1.1 moves the partition to the specification's outline of about 1.4:1
-on a 140 x 100 um array pitch, inside the same 650 x 260 um cluster, ports and
-bump grid. It also derates the setup and hold times of the memories' inputs by
-10%, as the specification asks, where 1.0 derated only the memories' delays
-(what changed and why is under Release 1.1 below).
+In w08 both levels give **SIGNOFF PASS** (partition 27 checks, cluster 28)
+and every script of `make signoff` passes, 16 steps of 16. The release runs
+(`signoff run --release`) at both levels give SIGNOFF PASS with the lock and
+the record compared. The hand-off views of the w08 layout are collected by
+`HANDOFF_RUN=w08 make handoff`, and `make port-arcs` passes on them.
 
-Its whole `make signoff` is run w08, from a fresh clone of `ee6dbb3`
-(`runs/w08_whole_signoff.rst`). The partition gives **SIGNOFF PASS** (27
-checks) and every partition script passes: 129.708 x 92.340 um, 1.405:1,
-53.20% starting utilization, setup +70.6 ps at SS, hold +12.8 ps at FF, the
-memories' inputs at +17.48 ps of hold at FF against their derated 55 ps hold
-time, IR drop 0.217% VDD and 0.318% VSS. Its release run (`signoff run
-signoff/partition.toml --release`) gives SIGNOFF PASS with 29 checks, the
-lock and the record compared (w08). The cluster's layout reached its routed
-repair, with no router marker left, and the run was stopped before the
-cluster's GDS and sign-off, so the cluster is not signed off on this release
-yet, and its figures in the table below are those of run w04. `make signoff`
-on the same build folder takes it on from the final stage.
+One check of the project's own fails on the w08 layout and stands in
+`signoff/pending`: `make cluster-check`, which is not part of `make
+signoff`, finds one stage register 31.4 um from its partition pin against
+the floorplan's rule of 30 um (`u_part2/res_valid`). The rule is a planning
+margin for the partition's 389 ps port budget, not a target of the
+specification, and that path passes flat timing with 804.3 ps of setup to
+spare. Its cause and fix are under Open below.
+
+Release 1.1 moves the partition to the specification's outline of about
+1.4:1 on a 140 x 100 um array pitch, inside the same 650 x 260 um cluster,
+ports and bump grid. It also derates the setup and hold times of the
+memories' inputs by 10%, as the specification asks, where 1.0 derated only
+the memories' delays (what changed and why is under Release 1.1 below).
 
 The runs before w08, each with its record in `runs/`: w04 signed off the
 partition and failed the cluster's sign-off on two pins over the slew limit,
@@ -49,7 +52,8 @@ slew margin of 55% in the cluster's repair (`7928b31`, w05). w05 and w06 ended
 with their machines before the cluster's sign-off. w07, the first run on the
 derated memory checks, missed the partition's hold at FF by 0.5 ps on a scan
 input, 15.2 ps below the global route's estimate, and the partition's hold
-repair now keeps 25 ps in place of 15 (`ee6dbb3`).
+repair now keeps 25 ps in place of 15 (`ee6dbb3`). w08 ran in two starts on
+one build folder, because a whole run takes about six hours on this machine.
 
 ## Release 1.1
 
@@ -67,11 +71,11 @@ What changed, with the run that shows it:
 
 - The partition is 129.708 x 92.340 um (1.405:1) at 53.20% starting
   utilization, with its macros, pins and grid placed again by the same
-  query-based scripts (p12, w04).
+  query-based scripts (p12, w08).
 - The column channels are 10.29 um wide and the row channels 7.66 um. The
   register fences narrow from 3.8 to 3.0 um, so that each column channel keeps
   a slot of 2.32 to 2.38 um in its middle for the clock's drops, taps and
-  delay chains (`make cluster-check`, c11 and w04).
+  delay chains (`make cluster-check`, c11 and w08).
 - The partition's clock gates share buffers of their own on the register
   tree, at most eight a buffer. The first run at the new outline (p04) had
   hung 49 gates on one tree net and failed clock slew, hold, port skew and IR
@@ -79,13 +83,14 @@ What changed, with the run that shows it:
 - Each copy stands at its own phase to the chip's bump columns. `make
   cluster-sources` writes a table of each copy's phase, bumps and feed points
   and fails when one differs from the plan; every strap period of the top
-  grid divides 140 um, so every copy is fed at the same points (w04).
+  grid divides 140 um, so every copy is fed at the same points (w08).
 - The stream registers in each fence take the placer's places in the order of
   their pins, and global route derates M5 to M7 by 10% instead of 25%, which
   took the cluster's global route from 599.7 ps short (c10) to closing (c11).
 - The cluster's repair stage judges slew with a margin of 55% in place of
   40%, because extraction reads the long top-level wires up to 1.9 times
-  their estimated slew, and two of them failed the limit in w04 (w05).
+  their estimated slew, and two of them failed the limit in w04 (w05). The
+  worst pin of w08 reads 232.4 ps against 320 ps.
 - The memories' setup and hold times are derated by 10% at every corner in
   both modes at both levels, besides their delays (`set_timing_derate
   -cell_check`, with 1.10 on the early side too, since a hold check grows
@@ -138,37 +143,38 @@ What stays open, with its figure and cause:
 
 ## Targets and results
 
-The figures of release 1.0 (with the runs named in the fourth column) and of
-release 1.1 so far: the partition from run w08, the cluster from run w04, the
-last whole run that reached the cluster's sign-off. Neither is signed off.
+Release 1.1 is from run w08 and release 1.0 from run w03, unless a cell
+names another run. The last column names the tool that gives each figure.
 
-| Target | Limit | Release 1.0 | Run | 1.1 in progress (partition w08, cluster w04) |
+| Target | Limit | Release 1.1 (w08) | Release 1.0 (w03) | Measured by |
 |---|---|---|---|---|
-| Partition latency, last band word to last result beat | 14 cycles | 13 | partition bench, `+test=workload` | 13 (w08's sign-off bench) |
-| Partition throughput, first to last result | 3,875 MACs / 1,000 cycles | 4,014 | partition bench, `+test=workload` | 4,014 |
-| Cluster latency, port to port, equal for all copies | 20 cycles | 17 for every copy | cluster bench, `+test=workload` | 17 for every copy |
-| Cluster throughput | 31,000 MACs / 1,000 cycles | 32,109 | cluster bench, `+test=workload` | 32,109 |
-| Partition setup, extracted, SS, func | 0 | +63.9 ps | w03 (equal in w01 and w02) | +70.6 ps |
-| Partition hold, extracted, FF | 0 | +5.4 ps | w03 | +12.8 ps |
-| Memory inputs' setup and hold, with times derated by 10% (55 ps) | 0 | checked at 50 ps | w03 | setup +177.1 ps SS, hold +68.5 ps SS and +17.5 ps FF (`runs/excerpts/memory_pins.txt`) |
-| Partition static IR drop at the workload's power (3% / 1.25 = 2.4%, split 0.4% partition and 2.0% top) | 0.4% a rail | 0.272% VDD, 0.243% VSS | w03 (`make ir-maps-partition`) | 0.217% VDD, 0.318% VSS |
-| Partition power, workload window | | 25.3 mW (13.6 mW of it the memories in p03) | w03, p03 | 25.65 mW |
-| Cluster setup, extracted, SS, func | 0 | +21.7 ps | w03 | +36.6 ps |
-| Cluster hold, extracted | 0 | +2.5 ps | w03 | +2.9 ps |
-| Cluster slew, every pin, SS, TT and FF | 320 ps | within the limit | w03 | 2 pins over at SS, by 36.1 and 16.1 ps (FAIL) |
-| Flat timing across the hierarchy, func and shift | setup and hold 0 | setup +21.7 ps SS; hold +14.3 ps SS, +3.7 ps FF | w03 (`make flat-timing`) | setup +25.7 ps SS; hold +18.6 ps SS, +1.0 ps FF |
-| Cluster static IR drop at the workload's power (3% / 1.25 = 2.4%, split 0.4% partition and 2.0% top) | 2.0% a rail | 1.457% VDD, 1.410% VSS; copies within 0.138 mV | w03 (`make ir-maps-cluster`) | 1.628% VDD, 1.616% VSS on the worst copy; copies 10.045 to 11.397 mV (VDD) |
-| Cluster power, workload window | | 223.2 mW (202.3 mW of it the eight partitions at 25.29 mW each) | w03 | 223.5 mW |
-| SLVT share of cells | at most 32% | partition 0% of 32,048, cluster 7.85% of 31,872 | w03 (`make metrics-*`) | partition 0% of 34,082, cluster 7.87% of 31,874 (w04) |
-| Partition outline | about 1.4:1 | 138.0 x 88.0 um, 1.57:1 | p01 (open) | 129.7 x 92.3 um, 1.405:1 |
-| Partition starting utilization | 53% | 52.45% | w03 (`make metrics-partition`) | 53.20% |
-| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | w03 | 650 x 260 um, 2.50:1 |
-| Channels between partitions | at most 12 um | 11.976 and 11.964 um | w03 (`make metrics-cluster`) | 10.260 to 10.308 and 7.644 um |
-| Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 13.1 ps, east 7.9 ps, north 10.7 ps, pclk 2.2 ps; c08 35.0 ps | w03 (`make metrics-cluster`) | west 9.1 ps, east 9.7 ps, north 10.3 ps, pclk 2.4 ps |
-| Memory test on the final netlists | all 72 memories | all 72 pass, 1,326 `clk` and 148 `pclk` cycles from the start write | w03 (`make bist-netlist`) | all 72 pass, 1,326 `clk` and 148 `pclk` cycles |
-| Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` | 28 of 30, 18 of 20 |
-| Mutants, cluster | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` | 30 of 30, 19 of 20 |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` | 100% and 100% |
+| Partition latency, last band word to last result beat | 14 cycles | 13 | 13 | partition bench, `+test=workload`, in sign-off |
+| Partition throughput, first to last result | 3,875 MACs / 1,000 cycles | 4,014 | 4,014 | partition bench, `+test=workload` |
+| Cluster latency, port to port, equal for all copies | 20 cycles | 17 for every copy | 17 for every copy | cluster bench, `+test=workload` |
+| Cluster throughput | 31,000 MACs / 1,000 cycles | 32,109 | 32,109 | cluster bench, `+test=workload` |
+| Partition setup, extracted, SS, func | 0 | +70.6 ps | +63.9 ps | `signoff run signoff/partition.toml` |
+| Partition hold, extracted, FF | 0 | +12.8 ps | +5.4 ps | `signoff run signoff/partition.toml` |
+| Memory inputs' setup and hold, with times derated by 10% (55 ps) | 0 | setup +177.1 ps SS, hold +68.5 ps SS and +17.5 ps FF | checked at 50 ps | `runs/excerpts/memory_pins.txt` on the partition's sign-off parasitics |
+| Partition static IR drop at the workload's power (3% / 1.25 = 2.4%, split 0.4% partition and 2.0% top) | 0.4% a rail | 0.217% VDD, 0.318% VSS | 0.272% VDD, 0.243% VSS | sign-off, `make ir-maps-partition` |
+| Partition power, workload window | | 25.65 mW | 25.3 mW (13.6 mW of it the memories in p03) | sign-off |
+| Cluster setup, extracted, SS, func | 0 | +21.9 ps | +21.7 ps | `signoff run signoff/cluster.toml` |
+| Cluster hold, extracted | 0 | +7.7 ps at FF | +2.5 ps | `signoff run signoff/cluster.toml` |
+| Cluster slew, every pin, SS, TT and FF | 320 ps | 232.4 ps at worst (SS) | within the limit | `signoff run signoff/cluster.toml` |
+| Flat timing across the hierarchy, func and shift | setup and hold 0 | setup +18.6 ps SS; hold +18.5 ps SS, +7.7 ps FF | setup +21.7 ps SS; hold +14.3 ps SS, +3.7 ps FF | `make flat-timing` |
+| Cluster static IR drop at the workload's power (3% / 1.25 = 2.4%, split 0.4% partition and 2.0% top) | 2.0% a rail | 1.652% VDD, 1.640% VSS on the worst copy; copies 10.194 to 11.567 mV (VDD) | 1.457% VDD, 1.410% VSS; copies within 0.138 mV | sign-off, `make ir-maps-cluster` |
+| Worst copy's total drop, partition and top | 2.4% a rail | 1.87% VDD, 1.96% VSS | 1.73% VDD, 1.65% VSS | the two rows above |
+| Cluster power, workload window | | 226.9 mW | 223.2 mW (202.3 mW of it the eight partitions at 25.29 mW each) | sign-off |
+| SLVT share of cells | at most 32% | partition 0% of 34,082, cluster 7.36% of 33,796 | partition 0% of 32,048, cluster 7.85% of 31,872 | `make metrics-*` |
+| Partition outline | about 1.4:1 | 129.7 x 92.3 um, 1.405:1 | 138.0 x 88.0 um, 1.57:1 (FAIL, p01) | `make metrics-partition` |
+| Partition starting utilization | 53% | 53.20% | 52.45% | `make metrics-partition` |
+| Cluster outline | about 2.5:1 | 650 x 260 um, 2.50:1 | 650 x 260 um, 2.50:1 | `make metrics-cluster` |
+| Channels between partitions | at most 12 um | 10.260 to 10.308 and 7.644 um | 11.976 and 11.964 um | `make metrics-cluster` |
+| Port registers' clock from their mean, cluster | 30 ps, the tree's own target | west 18.4 ps, east 16.1 ps, north 15.5 ps, pclk 2.7 ps | west 13.1 ps, east 7.9 ps, north 10.7 ps, pclk 2.2 ps | `make metrics-cluster` |
+| Scan shift through every chain, final netlists | every chain | partition 8 chains of 464 to 467 flops; cluster 9 chains of 4,380 to 4,404 and 83 | 9 chains of 4,364 to 4,404 and 83 | `make scan-shift`, `make scan-shift-cluster` |
+| Memory test on the final netlists | all 72 memories | all 72 pass, 1,326 `clk` and 148 `pclk` cycles from the start write | all 72 pass, the same cycles | `make bist-netlist` |
+| Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off, `mutants` |
+| Mutants, cluster | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off, `mutants` |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off, `coverage` |
 
 Figures that rest on the memories' typical-only timing view, the abstract of
 the partition at the top, or the specification's assumed 1.5 mW a memory are
@@ -176,73 +182,85 @@ estimates in that sense.
 
 ## What is closed and what is open
 
-Closed:
+Closed, each with the run that shows it:
 
 - the specification, interfaces, integration notes and design review (`doc/`),
   with every review finding fixed or answered;
 - the bit-exact reference model and its cases;
-- the RTL of both levels, frozen, and both benches, whose runs all pass;
-- the mutant and coverage bars at both levels;
-- the partition through routing and GDS, with its abstract and timing views,
-  and a whole `signoff run signoff/partition.toml` that gives SIGNOFF PASS in
-  both modes;
+- the RTL of both levels, frozen, and both benches, whose runs all pass (the
+  bench is locked since release 1.0);
+- the mutant and coverage bars at both levels (w08);
+- the partition at the specification's outline through routing and GDS, with
+  its abstract and timing views, and `signoff run signoff/partition.toml`
+  giving SIGNOFF PASS in both modes on the derated memory checks (w08);
 - the cluster through routing, repair and GDS with the top grid of 1.5 um M8
-  and M9 straps every 5 um a net, and a whole `signoff run
-  signoff/cluster.toml` that gives SIGNOFF PASS (run w03: 28 checks passed,
-  DRC with no class of marker beyond a stock block's);
-- one whole `make signoff` from a clean checkout (run w03, 5 h 41 min with
-  other runs beside it): SIGNOFF PASS at both levels and every project
-  script passing but the listed outline ratio;
+  and M9 straps every 5 um a net, and `signoff run signoff/cluster.toml`
+  giving SIGNOFF PASS with 28 checks, DRC with no class of marker beyond a
+  stock block's (w08);
+- one whole `make signoff` from a clean checkout with SIGNOFF PASS at both
+  levels and every project script passing, 16 steps of 16 (w08, in two
+  starts on one build folder);
+- the release runs at both levels, SIGNOFF PASS with the lock and the record
+  compared (w08, from the work tree with the run's record);
 - hold and setup across the hierarchy, by a hold budget at the partition
   boundary in the cluster's repair (`doc/specification.rst`, Boundary hold
-  budget); `make flat-timing` passes in both modes at SS and FF (run w03);
+  budget): `make flat-timing` passes in both modes at SS and FF (w08);
 - the clock at the cluster's port registers, by a balance of the taps, a
   second trim on the legalized delay chains, clock cells held in place after
-  the tree stage and a trim on the routed wires: every group within 13.1 ps of the mean against 30 ps (run w03);
+  the tree stage and a trim on the routed wires: every group within 18.4 ps
+  of the mean against 30 ps (w08);
+- the static IR drop of each copy against the shared limit, with the maps
+  `doc/images/cluster_ir_vdd.png`, `cluster_ir_vss.png`,
+  `partition_ir_vdd.png` and `partition_ir_vss.png` (w08);
 - the memory test over APB on the routed netlists of both levels
-  (`make bist-netlist`, with its stuck-bit bad case);
-- the landing checks (`make test`, 14 steps), which pass on a fresh clone of
-  `8383591` with an empty home folder in 28 minutes (beside the run w03);
-- the hand-off views with a manifest of run and commit (`make handoff`),
-  each LEF and Liberty view loaded once;
-- the release runs (`signoff run --release`) at both levels, SIGNOFF PASS
-  with the lock compared (run w03-release);
+  (`make bist-netlist`, with its stuck-bit bad case, w08);
+- the hand-off views with a manifest of run and commit (`HANDOFF_RUN=w08 make
+  handoff`, 33 files, every LEF, Liberty and SDC file loaded), the early and
+  late timing views held to flat timing by `make port-arcs` (16,626 arcs),
+  and the bad case of views written the 1.0 way refused by `make
+  cluster-views-bad` (w08 layout);
+- the landing checks (`make test`, 14 steps), which pass on a fresh clone with
+  an empty home folder in about 25 minutes;
 - the project's own checks, each seen to fail on its bad input: the four-state
-  reset check, the scan shift simulation at both levels (the w03 netlists: nine
-  chains of 4,364 to 4,404 flops, and 83), flat timing across the hierarchy
-  with the per-copy stage count, the layout metrics, the IR maps and the
-  memory test on the netlists.
+  reset check, the scan shift simulation at both levels, flat timing across
+  the hierarchy with the per-copy stage count, the layout metrics, the IR
+  maps, the bump table and the memory test on the netlists.
 
-Open:
+Open, none of them a target of the specification:
 
-- Release 1.1 is not signed off yet. The partition is signed off at the new
-  outline on the derated memory checks (w08). The cluster's sign-off on the
-  55% slew margin and the derated checks is run w08, stopped before it, and the
-  cluster's release run, the port-arc check on the new layout and `make
-  handoff` follow it. Release 1.0 keeps its partition at 1.57:1 and its
-  memory checks at 50 ps.
+- `make cluster-check` fails `register_reach` on w08's placement: the stage
+  register of `u_part2/res_valid` stands 31.4 um from the pin against 30 um
+  (c11: 23.8 um at worst). The register reads the pin through an AND3, and
+  `flow/cluster/stage_order.tcl` follows only buffers and inverters, so it
+  leaves that register out of the pin order. Following any single gate there
+  changes the layout and waits for the next run (`runs/w08_whole_signoff.rst`,
+  The cluster's floorplan check). `make signoff` does not run this check.
 - The cluster's taps arrive up to 310 ps before the partitions' internal
   clock and are evened out by delay chains of up to 17 buffers. Their
-  unshared delay costs hold repair about 6,400 buffers over three stages in
-  w03 (3,198, 2,449 and 782). A trunk that feeds the partitions ahead of the
-  taps would shorten the chains; it is an architecture change and is not
-  started.
+  unshared delay costs hold repair 3,016, 3,423 and 670 buffers in the tree,
+  global-route and repair stages of w08. A trunk that feeds the partitions
+  ahead of the taps would shorten the chains; it is an architecture change
+  and is not started.
 - The routed clock trim aims at the median group, and a partition's group
-  without a delay chain cannot be made earlier: one group stayed 15.3 ps
-  late in w03 (`runs/w03_whole_signoff.rst`, The clock groups). Flat timing
-  and sign-off pass with it.
+  without a delay chain cannot be made earlier. In w08 the groups end
+  between 2.8 ps early and 8.2 ps late of the target. Flat timing and
+  sign-off pass with it.
 - The repair stage estimates the long M5 to M7 wires of the cluster at about
   two thirds of their extracted capacitance, and the 55% slew margin makes up
   for that on every net at once, at the cost of about 1,450 more buffers
-  than in w04 (run w05). A layer setting matched to extraction would judge
+  than at 40% (run w05). A layer setting matched to extraction would judge
   each wire at its own figure.
+- The partition's hold margin of 25 ps covers the difference between the
+  global route's estimate and extraction on the scan inputs (15.2 ps in w07)
+  at the cost of about 2,800 more hold buffers. Which part of the path
+  extraction reads slower than the estimate is not traced.
 - Cluster mutant 92 survives: no functional input tells it apart
   (`runs/rtl_freeze.rst`).
 - Partition mutants 9 and 19 (first draw) and 90 and 108 (control draw)
   survive the bench, which is locked since release 1.0, so a better test for
   them is not yet written: 9 sticks bit 11 of a schedule ring's first offset,
   19 bit 5 of a job set's count, and 90 and 108 change the issue ring's load
-  (run w04's sign-off notes). The bars (28 of 30 and 18 of 20 against 26 and
+  (w08's sign-off notes). The bars (28 of 30 and 18 of 20 against 26 and
   14) are met.
 - An APB master that drops an access before `pready` and starts the next
   setup phase in the following cycle, with `psel` still high, can get the
@@ -252,6 +270,8 @@ Open:
   drop. The interface forbids that master (`doc/interface.rst`, APB
   registers); the RTL is frozen and not changed for it, and the bench, which
   is locked, has no test of it.
+- The DRC deck runs on 338 of the cluster's 1,690 windows in each sign-off
+  run, drawn by the tool, so the whole die is not checked in one run.
 
 ## Using the repository
 
@@ -263,7 +283,7 @@ else is fetched.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks that CI runs (`.ci/run`) |
-| `make signoff` | both levels from the sources to GDS, both sign-off runs and the project's own scripts, about five hours on 15 cores of the machine of runs w03 to w05, about 6.5 hours on that of w07 and w08, and over twice that on the machine of w06; a run that is stopped is taken on from its last saved stage by running it again |
+| `make signoff` | both levels from the sources to GDS, both sign-off runs and the project's own scripts, about five hours on 15 cores of the machine of runs w03 to w05, about six hours on that of w07 and w08 (w08: 6 h 1 min of work), and over twice that on the machine of w06; a run that is stopped is taken on from its last saved stage by running it again |
 | `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF, SDC and IR maps in `build/handoff/` with a manifest, after `make signoff` (`HANDOFF_RUN=name`) |
 | `make bist-netlist` | the memory test over APB on the routed netlists of both levels |
 | `make model-check` | the reference model's self-test and the check of the committed cases |
