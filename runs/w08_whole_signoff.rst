@@ -538,7 +538,12 @@ u_part2/res_valid``)::
    max, SS:  804.3   slack (MET)
    min, SS:  102.0   slack (MET)
 
-The miss stands in ``signoff/pending`` under ``cluster-check``.
+The miss stands in ``signoff/pending`` under ``cluster-check``. The
+cluster's release run above ran before that row was written. The partition's
+release run, repeated at ``bce9961`` with the row in place (``signoff run
+signoff/partition.toml --release -j 4``, 08:19 to 08:38 UTC), gives
+``SIGNOFF PASS partition: 29 passed``, since sign-off leaves a row of the
+project's own scripts to the project.
 
 Before and after
 ----------------
