@@ -19,8 +19,8 @@ between them. The partition's own picture is in
 
 ## Status
 
-Release 1.1 is signed off. It is the tag `v1.1`, and its layouts are those
-of run w08, a whole `make signoff` from a fresh clone of commit `ee6dbb3`
+Release 1.1 is signed off. It is the tag `v1.1` (commit `5204050`), and its
+layouts are those of run w08, a whole `make signoff` from a fresh clone of commit `ee6dbb3`
 (`runs/w08_whole_signoff.rst`). Every figure of release 1.1 in this README
 comes from w08 unless another run is named, and no file that builds the
 design has changed between `ee6dbb3` and the tag.
