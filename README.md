@@ -219,8 +219,9 @@ Closed, each with the run that shows it:
   late timing views held to flat timing by `make port-arcs` (16,626 arcs),
   and the bad case of views written the 1.0 way refused by `make
   cluster-views-bad` (w08 layout);
-- the landing checks (`make test`, 14 steps), which pass on a fresh clone with
-  an empty home folder in about 25 minutes;
+- the landing checks (`make test`, 14 steps), which pass on a fresh clone of
+  the tag `v1.1` with an empty home folder in about 12 minutes when nothing
+  else runs beside them;
 - the project's own checks, each seen to fail on its bad input: the four-state
   reset check, the scan shift simulation at both levels, flat timing across
   the hierarchy with the per-copy stage count, the layout metrics, the IR
