@@ -11,17 +11,18 @@ results leave on the east edge, and the APB port, clocks, resets and test pins
 are on the north edge. The ports and registers are specified in
 ``doc/interface.rst``, and the design in ``doc/specification.rst``.
 
-Every figure below names the run that gave it. Release 1.1 keeps the
-cluster's outline, ports, layers and bump array and changes only the
-partition's outline and the array pitch. Its whole ``make signoff``, run w08,
-gives SIGNOFF PASS at both levels, and every project script passes. Run w03
-is release 1.0's whole ``make signoff``, whose layouts (138.0 x 88.0 um
-partitions at a 150 x 100 um pitch) also give SIGNOFF PASS at both levels.
-Figures named after w03 and earlier runs (c08, p03) were measured on release
-1.0's layouts and have not been measured again on release 1.1's, and
-``runs/`` holds the record of each.
-Figures that rest on the memories' typical-only view or on the assumed memory
-power of 1.5 mW a macro are estimates.
+Every figure below names the run that gave it. Release 1.1 keeps the cluster's
+outline, ports, layers and bump array and changes only the partition's outline
+and the array pitch. Its whole ``make signoff``, run w08, gives SIGNOFF PASS
+at both levels, and every script of ``make signoff`` passes. One project check
+that ``make signoff`` does not run misses on w08's layout, as listed under
+Open items. Run w03 is release 1.0's whole ``make signoff``, whose layouts
+(138.0 x 88.0 um partitions at a 150 x 100 um pitch) also give SIGNOFF PASS at
+both levels. Figures named after w03 and earlier runs (c08, p03) were measured
+on release 1.0's layouts and have not been measured again on release 1.1's,
+and ``runs/`` holds the record of each. Figures that rest on the memories'
+typical-only view or on the assumed memory power of 1.5 mW a macro are
+estimates.
 
 Ports and budgets
 -----------------
@@ -201,8 +202,8 @@ asserted alone for any number of cycles of its own clock.
   cluster has given are gone. After the reset the partitions return their
   1,024 vector credits each, one a cycle. An APB access to a ``clk`` register
   that is pending when ``rst_n`` falls ends with ``pslverr``, and accesses to
-  ``clk`` registers are refused for up to 64 ``clk`` cycles plus three ``pclk``
-  cycles (about 100 ns) after ``rst_n`` rises. ``ID`` is always readable.
+  ``clk`` registers are still refused after ``rst_n`` rises, for as long as
+  ``doc/interface.rst`` (Resets) states. ``ID`` is always readable.
 
 ``presetn`` alone
   clears the ``pclk`` side of the APB block. Jobs and streams run on. An access
@@ -216,9 +217,8 @@ order:
 #. Release ``presetn`` and ``rst_n``, in either order.
 #. Read ``CLUSTER_STATUS`` until bits 7:0 are all 1, and repeat a read that
    ends with ``pslverr`` in the first 100 ns after the later of the two
-   releases. The two sides settle the ``clk`` reset only once ``presetn`` is
-   high, so when ``presetn`` is released last, reads are refused for up to
-   six ``pclk`` cycles (60 ns) after it. The bits rise once every partition
+   releases. The bound of the refusal for each order of the releases is
+   given in ``doc/interface.rst`` (Resets). The bits rise once every partition
    has returned its vector credits, about 1,024 ``clk`` cycles after the
    reset.
 #. Run the memory test, if required (below).
@@ -461,11 +461,17 @@ Open items
 
 Run w08, release 1.1's whole ``make signoff``, gives SIGNOFF PASS at both
 levels, and ``make flat-timing``, the scan shift simulations, the memory test
-on the netlists, the IR maps and the metrics of both levels pass, so
-``signoff/pending`` is empty. The weaknesses that remain without a missed
-target (the tap delay chains and their hold buffers, the repair's estimate of
-the long top-level wires, the surviving mutants and the APB master that drops
-an access) are listed in the README.
+on the netlists, the IR maps and the metrics of both levels pass.
+``signoff/pending`` holds one row, ``cluster-check``. On w08's placement,
+``make cluster-check``, which ``make signoff`` does not run, finds one stage
+register 31.4 um from its pin (``u_part2/res_valid``) against the project's
+30 um rule for the partition's port budget. The register reads the pin
+through an AND3, which the cluster's pin-order step does not follow, so the
+placer left it at the far end of its fence. The path passes ``make
+flat-timing`` with 804.3 ps of setup and 102.0 ps of hold at SS (w08). The
+weaknesses that remain without a missed target (the tap delay chains and their
+hold buffers, the repair's estimate of the long top-level wires, the surviving
+mutants and the APB master that drops an access) are listed in the README.
 
 Views
 -----

@@ -574,13 +574,15 @@ Each reset can be asserted alone, for any number of cycles of its own clock.
   already been given when ``rst_n`` fell: it may end either way, with the read
   data of the access. In every case the reset clears whatever the access
   changed. After ``rst_n`` rises, accesses to ``clk`` registers are still
-  refused for up to 64 ``clk`` cycles plus three ``pclk`` cycles (about
-  100 ns), while the two sides settle the reset between them. The ``pclk``
-  side takes its part only while ``presetn`` is high, so when both resets are
-  asserted and ``presetn`` rises after ``rst_n``, the refusal lasts up to six
-  ``pclk`` cycles (60 ns) after ``presetn`` rises. In either order it ends
-  within about 100 ns of the later release. ``ID`` is always readable. The
-  vector credits return over 1,024 cycles after the reset.
+  refused while the two sides settle the reset between them. The ``clk``
+  side keeps its reset flag for 64 ``clk`` cycles after ``rst_n`` rises, and
+  the ``pclk`` side takes its part only while ``presetn`` is high. The
+  refusal therefore ends at the later of two bounds: 64 ``clk`` cycles plus
+  three ``pclk`` cycles (about 100 ns) after ``rst_n`` rises, and, when both
+  resets are asserted and ``presetn`` rises after ``rst_n``, six ``pclk``
+  cycles (60 ns) after ``presetn`` rises. In either order it ends within
+  about 100 ns of the later release. ``ID`` is always readable. The vector
+  credits return over 1,024 cycles after the reset.
 
 ``presetn`` alone
   The APB block's ``pclk`` registers return to their reset values. The ``clk``
