@@ -20,10 +20,16 @@ between them. The partition's own picture is in
 ## Status
 
 Release 1.1 is signed off. It is the tag `v1.1` (commit `5204050`), and its
-layouts are those of run w08, a whole `make signoff` from a fresh clone of commit `ee6dbb3`
-(`runs/w08_whole_signoff.rst`). Every figure of release 1.1 in this README
-comes from w08 unless another run is named, and no file that builds the
-design has changed between `ee6dbb3` and the tag.
+layouts are those of run w08, a whole `make signoff` from a fresh clone of
+commit `ee6dbb3` (`runs/w08_whole_signoff.rst`). Every figure of release 1.1
+in this README comes from w08 unless another run is named, and no file that
+builds the design has changed between `ee6dbb3` and the tag.
+
+Release 1.1.1 (tag `v1.1.1`) corrects the documents alone. The interface now
+gives the refusal of APB accesses after both resets as ending at the later of
+two bounds, and the integration notes name the `cluster-check` miss below. No
+file that builds the design has changed since `v1.1`, so the figures of w08
+stand for it.
 
 In w08 both levels give **SIGNOFF PASS** (partition 27 checks, cluster 28)
 and every script of `make signoff` passes, 16 steps of 16. The release runs
